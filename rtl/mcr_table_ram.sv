@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// mcr_table_ram.sv    Group table macro, 2048 words of 39 bits
+// ----------------------------------------------------------------------
+
+module mcr_table_ram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [10:0] addr,
+  input  logic [38:0] write_data,
+  output logic [38:0] read_data
+);
+
+  fakeram7_2048x39 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

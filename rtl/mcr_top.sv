@@ -1,0 +1,45 @@
+// ----------------------------------------------------------------------
+// mcr_top.sv    Sambar-MCR top level
+// ----------------------------------------------------------------------
+
+module mcr_top
+  import mcr_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        ring_clk,
+  input  logic                        rst_n,
+  input  logic                        ring_rst_n,
+
+  input  logic                        ing0_valid,
+  output logic                        ing0_ready,
+  input  logic [DESC_W-1:0]           ing0_desc,
+  input  logic                        ing1_valid,
+  output logic                        ing1_ready,
+  input  logic [DESC_W-1:0]           ing1_desc,
+
+  output logic [LINKS-1:0]            copy_valid,
+  input  logic [LINKS-1:0]            copy_ready,
+  output logic [LINKS*DESC_W-1:0]     copy_desc,
+
+  input  logic                        ring_in_valid,
+  input  logic                        ring_in_write,
+  input  logic [RING_HOP_W-1:0]       ring_in_hop,
+  input  logic [RING_ADDR_W-1:0]      ring_in_addr,
+  input  logic [RING_DATA_W-1:0]      ring_in_data,
+  input  logic                        ring_in_done,
+  input  logic                        ring_in_error,
+  output logic                        ring_out_valid,
+  output logic                        ring_out_write,
+  output logic [RING_HOP_W-1:0]       ring_out_hop,
+  output logic [RING_ADDR_W-1:0]      ring_out_addr,
+  output logic [RING_DATA_W-1:0]      ring_out_data,
+  output logic                        ring_out_done,
+  output logic                        ring_out_error,
+
+  input  logic                        scan_en,
+  input  logic                        test_mode,
+  input  logic [SCAN_CHAINS-1:0]      scan_in,
+  output logic [SCAN_CHAINS-1:0]      scan_out
+);
+
+endmodule
