@@ -221,7 +221,7 @@ with ``done`` at 0 named no node. A read of an address that holds no register
 returns 0, and a write to it does nothing, without an error.
 
 A frame that reaches the block while its ring domain is in reset, or in the
-first three ``ring_clk`` cycles after ``ring_rst_n`` rises, is discarded and
+first four ``ring_clk`` cycles after ``ring_rst_n`` rises, is discarded and
 no frame comes back. A frame that is sent before the previous one came back
 is not supported.
 
@@ -331,7 +331,7 @@ ends is taken once ``ready`` is high, and is not lost.
 clocks running. The ring domain of every node is cleared and a frame in flight
 is lost. ``ring_out_valid`` is low while the ring domain is in reset. Cell
 traffic goes on unchanged. A write whose core side had already started may be
-performed. After the reset, software sends frames only from the fourth
+performed. After the reset, software sends frames only from the fifth
 ``ring_clk`` cycle after ``ring_rst_n`` rises (section 7.1).
 
 8.3 Both resets
