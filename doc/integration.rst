@@ -125,8 +125,9 @@ follows.
 #. Clear the counters by writing them, then start cell traffic.
 
 A frame that comes back with the error flag was not performed, and a table
-write that comes back with it must be written again, both halves. A core reset
-also clears a staged half 0. A frame that comes back with ``done`` at 0 named
+write that comes back with it must be read back or written again, both
+halves. A core reset also discards a staged half 0, so a pair of table writes
+that a core reset falls between must be written again from half 0. A frame that comes back with ``done`` at 0 named
 no node.
 
 7 Power

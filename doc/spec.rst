@@ -34,16 +34,18 @@ budgets.
 Each feed enters a two-entry skid buffer whose ready comes from a register.
 A round-robin arbiter grants one of the two skid heads a cycle. A grant needs
 a merge credit and a free table, because a ring access to the table takes the
-table for one cycle and wins over a lookup. The descriptor is encoded once,
-at the grant, into a (64,57) SEC-DED codeword, and this codeword is what the
-merge, the partitions and the link queues carry and store.
+table for one cycle and wins over a lookup. Each skid head is encoded into a
+(64,57) SEC-DED codeword ahead of the grant, so the grant select and the
+parity trees work side by side, and the granted codeword is registered with
+the table address. This codeword is what the merge, the partitions and the
+link queues carry and store.
 
-The credit counter is a register. A credit is taken at the grant and returned
-when the cell leaves the merge queue, and the arbiter can use it again one
-cycle later. The loop from a grant to the reuse of its credit is four cycles,
-so four credits keep one grant a cycle. The block has five credits and a merge
-queue of five entries, which leaves one spare. A hold therefore never reaches
-the skid buffers combinationally.
+A credit is taken at the grant and returned when the cell leaves the merge
+queue, and the arbiter can use it again one cycle later. The loop from a grant
+to the reuse of its credit is four cycles, so four credits keep one grant a
+cycle. The block has five credits and a merge queue of five entries, which
+leaves one spare. The credit counter is a register, and a hold reaches the
+skid buffers only through it, never combinationally.
 
 1.2 Group table
 ---------------
@@ -113,8 +115,9 @@ macro read, the read data and syndrome register, and the correction into the
 output register or a head register. One copy a cycle therefore needs three
 committed copies even at a prefetch depth of one. Behind the read data
 register a link has PREFETCH_DEPTH + 1 places (the output register and the
-heads), and the read enable is held back while the committed copies (in the
-read, in the read data register and in the places) reach
+heads). A read is issued only while a copy leaves in the same cycle or the
+committed copies (in the read, in the read data register and in the places)
+are fewer than
 
     COMMIT_LIMIT = max(3, PREFETCH_DEPTH + 1)
 
@@ -224,12 +227,17 @@ passes a frame adds one ``ring_clk`` cycle.
 
 A node that owns a frame holds its write flag, address and data in ring
 registers and hands the access to its core side by a four-phase request and
-acknowledge handshake. Each direction crosses through a two-flop synchroniser,
-and the held fields stay stable from before the request rises until after the
-acknowledgement is seen, so they cross as a bus under the handshake. The core
-side performs the access and returns the read data with the acknowledgement.
-The ring side then sends the frame on with done set. An access takes about six
-``ring_clk`` cycles at its node.
+acknowledge handshake. Each direction crosses through a two-flop synchroniser.
+The held fields stay stable from before the request rises until after the
+acknowledgement is seen, and the core side holds its read data in the same
+way, so both cross as buses under the handshake. The ring side then sends the
+frame on with done set. An access takes about six ``ring_clk`` cycles at its
+node.
+
+The crossing paths are bounded to one core period in both directions, so that
+no bit of a bus arrives a cycle behind the others. Hold between the two clocks
+is not checked, because the handshake guarantees that the data is stable when
+it is sampled.
 
 4.3 Core reset and the error answer
 -----------------------------------
@@ -243,11 +251,11 @@ The core side takes an access only on a rising edge of the synchronised
 request. Its copy of the previous request value leaves reset at 1, and this
 serves as the core side's reset flag. After a core reset a request that was
 already high is never seen as a new edge, and the ring side must lower its
-request, which clears the flag, before it can start another access. An access that was
-pending across a core reset is therefore never executed. The ring side, which
-sees the reset through its synchroniser, answers it with the error flag
-instead. For this the core reset must be long enough to be seen on the ring
-side (section 6).
+request, which clears the flag, before it can start another access. An access
+that was pending across a core reset is therefore never executed. The ring
+side, which sees the reset through its synchroniser, answers it with the error
+flag instead. For this the core reset must be long enough to be seen on the
+ring side (section 6).
 
 A reset can also fall after the core side has performed an access and before
 the acknowledgement reaches the ring side. The access is then answered with
@@ -325,12 +333,12 @@ synchronous reset. Every other register uses a synchronous reset and is a scan
 flop. Each level therefore leaves reset on a known cycle. In shift mode the
 synchronisers pass the reset pin straight through.
 
-A reset of one domain alone clears that domain and leaves the other running.
-A core reset clears the ingress, the merge, every link queue, the thresholds
-and all counters, and keeps the group table. A ring reset clears every node's
-ring side, and cell traffic goes on unchanged. When both are low together,
-both apply, and they may end in either order. The visible rules are those of
-the Sambar-MCR interface, section 8.
+A reset of one domain alone clears that domain and leaves the other running. A
+core reset clears the ingress, the merge, every link queue, the thresholds,
+all counters and the staged table half, and keeps the group table. A ring
+reset clears every node's ring side, and cell traffic goes on unchanged. When
+both are low together, both apply, and they may end in either order. The
+visible rules are those of the Sambar-MCR interface, section 8.
 
 6.2 Minimum lengths
 -------------------
