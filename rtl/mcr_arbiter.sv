@@ -37,6 +37,10 @@ module mcr_arbiter
   logic                grant;
   logic                pick_feed1;
   logic [DESC_W-1:0]   granted_desc;
+  logic [1:0]          stage_class_next;
+  logic                unused_payload;
+  logic [CODE_W-1:0]   feed0_code;
+  logic [CODE_W-1:0]   feed1_code;
   logic [CODE_W-1:0]   granted_code;
 
   // Grant
@@ -48,7 +52,9 @@ module mcr_arbiter
 
   assign lookup_valid   = grant;
   assign lookup_group   = granted_desc[GROUP_LSB +: GROUP_W];
+  assign stage_class_next = granted_desc[CLASS_LSB +: 2];
   assign code_flip_used = grant;
+  assign unused_payload = ^granted_desc[DESC_W-1:CLASS_LSB+2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,11 +68,19 @@ module mcr_arbiter
     end
   end
 
-  // Encode once, then apply the test flips
-  mcr_secded64_encode u_encode (
-    .data (granted_desc),
-    .code (granted_code)
+  // Each feed's head is encoded ahead of the grant, so the grant select
+  // and the parity trees run side by side
+  mcr_secded64_encode u_encode0 (
+    .data (feed0_desc),
+    .code (feed0_code)
   );
+
+  mcr_secded64_encode u_encode1 (
+    .data (feed1_desc),
+    .code (feed1_code)
+  );
+
+  assign granted_code = pick_feed1 ? feed1_code : feed0_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +92,7 @@ module mcr_arbiter
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      stage_class <= granted_desc[CLASS_LSB +: 2];
+      stage_class <= stage_class_next;
       stage_code  <= granted_code ^ code_flip;
     end
   end

@@ -43,15 +43,15 @@ module mcr_ingress
     end
   end
 
-  // Entries
+  // Entries. A free slot takes the input every cycle, so the late valid
+  // stays off the 57-bit select and only the valid bits depend on it.
   always_ff @(posedge clk) begin
-    if (head_pop) begin
+    if (head_pop && second_valid) begin
       head_desc <= second_desc;
-    end
-    if (push && !shifted_valid) begin
+    end else if (!shifted_valid) begin
       head_desc <= in_desc;
     end
-    if (push && shifted_valid) begin
+    if (head_pop || !second_valid) begin
       second_desc <= in_desc;
     end
   end

@@ -55,6 +55,9 @@ module mcr_merge
   logic                     pop;
   logic [LINKS-1:0]         copy_mask;
   logic [LINKS-1:0]         drop_mask;
+  logic [LINKS-1:0]         next_bitmap;
+  logic [1:0]               next_class;
+  logic [LINKS-1:0]         stay_bitmap;
   logic [1:0]               class_if_stay;
   logic [1:0]               class_if_pop;
   logic [LINKS-1:0]         status_if_stay;
@@ -86,27 +89,54 @@ module mcr_merge
     end
   end
 
-  // Head select
+  // Head copy. The bitmap, class and valid of the next head are loaded
+  // every cycle, so the hold decision starts at registers and not at the
+  // five-way entry select.
   always_comb begin
-    head_bitmap = '0;
-    head_class  = '0;
-    head_code   = '0;
+    head_code = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head_bitmap = head_bitmap | (read_select[entry] ? entry_bitmap[entry] : '0);
-      head_class  = head_class  | (read_select[entry] ? entry_class[entry]  : '0);
-      head_code   = head_code   | (read_select[entry] ? entry_code[entry]   : '0);
+      head_code = head_code | (read_select[entry] ? entry_code[entry] : '0);
     end
   end
 
-  assign head_valid = count != '0;
+  always_comb begin
+    next_bitmap = bitmap;
+    next_class  = data_class;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_select_next[entry] && (count > COUNT_W'(1))) begin
+        next_bitmap = entry_bitmap[entry];
+        next_class  = entry_class[entry];
+      end
+    end
+  end
+
+  assign stay_bitmap   = head_valid ? head_bitmap : bitmap;
+  assign class_if_stay = head_valid ? head_class : data_class;
+  assign class_if_pop  = next_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (count > COUNT_W'(1)) || (count == COUNT_W'(1) && !pop) || data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bitmap <= pop ? next_bitmap : stay_bitmap;
+    head_class  <= pop ? class_if_pop : class_if_stay;
+  end
 
   // Hold and drop
   assign lossless  = !head_class[1];
   assign blocked   = head_bitmap & head_status;
   assign hold      = lossless && (blocked != '0);
   assign pop       = head_valid && !hold;
-  assign copy_mask = lossless ? head_bitmap : (head_bitmap & ~head_status);
-  assign drop_mask = lossless ? '0 : blocked;
+
+  // A lossless cell that is issued has no blocked link, so the masks need
+  // no class term
+  assign copy_mask = head_bitmap & ~head_status;
+  assign drop_mask = blocked;
 
   assign credit_return = pop;
 
@@ -135,19 +165,6 @@ module mcr_merge
   end
 
   // Head status of the class that heads the queue next cycle
-  always_comb begin
-    class_if_stay = data_class;
-    class_if_pop  = data_class;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (read_select[entry] && (count != '0)) begin
-        class_if_stay = entry_class[entry];
-      end
-      if (read_select_next[entry] && (count > COUNT_W'(1))) begin
-        class_if_pop = entry_class[entry];
-      end
-    end
-  end
-
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
       status_if_stay[link] = status[CLASSES * link + int'(class_if_stay)];

@@ -12,6 +12,7 @@ module mcr_table
   input  logic [GROUP_W-1:0]      lookup_group,
   output logic [LINKS-1:0]        lookup_bitmap,
 
+  input  logic                    ring_prepare,
   input  logic                    ring_take,
   input  logic                    ring_write,
   input  logic [GROUP_W-1:0]      ring_group,
@@ -33,6 +34,7 @@ module mcr_table
   logic [3:0]              macro_enable;
   logic [TABLE_WORD_W-1:0] write_code [2];
   logic [TABLE_WORD_W-1:0] flip_code [2];
+  logic [TABLE_WORD_W-1:0] staged_code [2];
   logic [TABLE_WORD_W-1:0] macro_data [4];
 
   logic                    read_valid;
@@ -48,6 +50,7 @@ module mcr_table
   logic [1:0]              half_single;
   logic [1:0]              half_double;
   logic [TABLE_DATA_W-1:0] half_bitmap [2];
+  logic                    result_valid;
 
   // Port select, ring first
   assign address      = ring_take ? ring_group : lookup_group;
@@ -81,6 +84,13 @@ module mcr_table
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (ring_prepare) begin
+      staged_code[0] <= write_code[0] ^ flip_code[0];
+      staged_code[1] <= write_code[1] ^ flip_code[1];
+    end
+  end
+
   // Macros, bank = group[11], one a half
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     mcr_table_ram u_ram (
@@ -88,7 +98,7 @@ module mcr_table
       .enable     (macro_enable[macro]),
       .write      (ring_take && ring_write),
       .addr       (address[GROUP_W-2:0]),
-      .write_data (write_code[macro % 2] ^ flip_code[macro % 2]),
+      .write_data (staged_code[macro % 2]),
       .read_data  (macro_data[macro])
     );
   end
@@ -136,11 +146,29 @@ module mcr_table
     assign half_bitmap[half] = half_double[half] ? '0 : half_data[half];
   end
 
-  assign lookup_bitmap   = {half_bitmap[1], half_bitmap[0]};
-  assign ring_read_valid = raw_ring;
-  assign ring_read_data  = raw_half ? half_bitmap[1] : half_bitmap[0];
-  assign single_errors   = raw_valid ? half_single : 2'b00;
-  assign double_errors   = raw_valid ? half_double : 2'b00;
-  assign busy            = read_valid || raw_valid;
+  assign lookup_bitmap = {half_bitmap[1], half_bitmap[0]};
+
+  // Ring result and error flags a cycle after the decode, off the merge path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid    <= 1'b0;
+      ring_read_valid <= 1'b0;
+      single_errors   <= 2'b00;
+      double_errors   <= 2'b00;
+    end else begin
+      result_valid    <= raw_valid;
+      ring_read_valid <= raw_ring;
+      single_errors   <= raw_valid ? half_single : 2'b00;
+      double_errors   <= raw_valid ? half_double : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_ring) begin
+      ring_read_data <= raw_half ? half_bitmap[1] : half_bitmap[0];
+    end
+  end
+
+  assign busy = read_valid || raw_valid || result_valid;
 
 endmodule

@@ -111,6 +111,7 @@ module mcr_top
   logic [DESC_W-1:0]  feed1_desc;
   logic               feed0_pop;
   logic               feed1_pop;
+  logic               table_prepare;
   logic               table_take;
   logic               credit_return;
   logic [CODE_W-1:0]  code_flip;
@@ -185,6 +186,7 @@ module mcr_top
     .lookup_valid    (lookup_valid),
     .lookup_group    (lookup_group),
     .lookup_bitmap   (lookup_bitmap),
+    .ring_prepare    (table_prepare),
     .ring_take       (table_take),
     .ring_write      (table_write),
     .ring_group      (table_group),
@@ -284,6 +286,7 @@ module mcr_top
     .reg_done            (reg_done),
     .reg_rdata           (reg_rdata),
     .pending             (ring_pending),
+    .table_prepare       (table_prepare),
     .table_take          (table_take),
     .table_write         (table_write),
     .table_group         (table_group),

@@ -17,6 +17,7 @@ module mcr_top_regs
   output logic [RING_DATA_W-1:0]  reg_rdata,
   output logic                    pending,
 
+  output logic                    table_prepare,
   output logic                    table_take,
   output logic                    table_write,
   output logic [GROUP_W-1:0]      table_group,
@@ -46,7 +47,7 @@ module mcr_top_regs
 
   logic                    table_access;
   logic                    needs_port;
-  logic                    taken;
+  logic                    armed;
   logic                    finish;
   logic                    register_write;
   logic [RING_DATA_W-1:0]  register_data;
@@ -62,10 +63,10 @@ module mcr_top_regs
   logic [16:0]             double_sum;
 
   // Access decode
-  assign table_access = reg_addr[15:13] == 3'b000;
-  assign needs_port   = table_access && (!reg_write || reg_addr[0]);
-  assign table_take   = pending && needs_port && !taken;
-  assign finish       = pending && (!needs_port || (reg_write && table_take) || (!reg_write && table_read_valid));
+  assign table_access  = reg_addr[15:13] == 3'b000;
+  assign needs_port    = table_access && (!reg_write || reg_addr[0]);
+  assign table_prepare = pending && !armed;
+  assign finish        = (table_prepare && !needs_port) || (table_take && reg_write) || (pending && !reg_write && table_read_valid);
 
   assign table_write     = reg_write;
   assign table_group     = reg_addr[12:1];
@@ -75,23 +76,27 @@ module mcr_top_regs
   assign table_flip_low  = flip_low;
   assign table_flip_high = flip_high;
 
-  // Handshake with the ring node, on the free-running clock
+  // Handshake with the ring node, on the free-running clock. The table
+  // port is taken in the second cycle of an access, from a register, so
+  // the write words are encoded and the address decoded a cycle ahead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending  <= 1'b0;
-      taken    <= 1'b0;
-      reg_done <= 1'b0;
+      pending    <= 1'b0;
+      armed      <= 1'b0;
+      table_take <= 1'b0;
+      reg_done   <= 1'b0;
     end else begin
-      reg_done <= finish;
+      reg_done   <= finish;
+      table_take <= table_prepare && needs_port;
       if (reg_request) begin
         pending <= 1'b1;
       end else if (finish) begin
         pending <= 1'b0;
       end
       if (finish) begin
-        taken <= 1'b0;
-      end else if (table_take) begin
-        taken <= 1'b1;
+        armed <= 1'b0;
+      end else if (table_prepare) begin
+        armed <= 1'b1;
       end
     end
   end
@@ -118,7 +123,7 @@ module mcr_top_regs
   end
 
   // Registers and counters, on the spine clock
-  assign register_write = pending && reg_write && !needs_port;
+  assign register_write = table_prepare && reg_write && !needs_port;
   assign single_sum     = {1'b0, single_count} + 17'(table_single_errors[0]) + 17'(table_single_errors[1]);
   assign double_sum     = {1'b0, double_count} + 17'(table_double_errors[0]) + 17'(table_double_errors[1]);
 
