@@ -27,8 +27,16 @@ module mcr_link_slice
 );
 
   // ====================================================================
-  // Root clock gate
+  // Local reset and root clock gate
   // ====================================================================
+
+  // The reset is registered again here, on the ungated clock, to keep
+  // its fanout inside the slice
+  logic       slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
 
   logic       gated_clk;
   logic       gate_enable;
@@ -39,7 +47,7 @@ module mcr_link_slice
   logic       double_event;
 
   // The reset opens the gate, so every register of the slice sees it
-  assign gate_enable = !rst_n || enqueue || drop || write_pending || queued || committed_any
+  assign gate_enable = !slice_rst_n || enqueue || drop || write_pending || queued || committed_any
                     || single_event || double_event || reg_select;
 
   mcr_clock_gate u_clock_gate (
@@ -59,7 +67,7 @@ module mcr_link_slice
   logic [CLASSES-1:0] arrive_class;
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       write_pending <= 1'b0;
       write_addr    <= '0;
     end else begin
@@ -119,7 +127,7 @@ module mcr_link_slice
 
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < CLASSES; c++) begin
-      if (!rst_n) begin
+      if (!slice_rst_n) begin
         write_pointer[c] <= '0;
         read_pointer[c]  <= '0;
         readable[c]      <= '0;
@@ -159,7 +167,7 @@ module mcr_link_slice
   assign read_addr   = {pick, read_pointer_now[pick]};
 
   always_ff @(posedge gated_clk) begin
-    if (!rst_n)
+    if (!slice_rst_n)
       read_valid <= 1'b0;
     else
       read_valid <= read_enable;
@@ -175,7 +183,7 @@ module mcr_link_slice
 
   mcr_link_dequeue u_dequeue (
     .clk            (gated_clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .read_valid     (read_valid),
     .read_data      (read_data),
     .committed_room (committed_room),
@@ -194,7 +202,7 @@ module mcr_link_slice
 
   mcr_link_regs u_regs (
     .clk          (gated_clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .occupancy    (occupancy),
     .full         (full),
     .drop         (drop),

@@ -46,6 +46,16 @@ module mcr_part
   localparam int          GROUPS_OF_4   = PART_LINKS / 4;
 
   // ====================================================================
+  // Local reset
+  // ====================================================================
+
+  logic part_rst_n;
+
+  always_ff @(posedge clk) begin
+    part_rst_n <= rst_n;
+  end
+
+  // ====================================================================
   // Partition input (E5)
   // ====================================================================
 
@@ -56,7 +66,7 @@ module mcr_part
   logic [PART_LINKS-1:0] issue_drop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       issue_valid <= 1'b0;
       issue_copy  <= '0;
       issue_drop  <= '0;
@@ -123,7 +133,7 @@ module mcr_part
     .out_done    (ring_out_done),
     .out_error   (ring_out_error),
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (part_rst_n),
     .reg_request (reg_request),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -140,7 +150,7 @@ module mcr_part
   logic [3:0]            access_offset;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       access_valid    <= 1'b0;
       access_revision <= 1'b0;
       access_select   <= '0;
@@ -166,7 +176,7 @@ module mcr_part
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       reg_done  <= 1'b0;
       reg_rdata <= '0;
     end else begin
@@ -208,7 +218,7 @@ module mcr_part
   // ====================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!part_rst_n)
       status_full <= '0;
     else
       status_full <= slice_full;
