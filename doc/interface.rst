@@ -23,7 +23,7 @@ enough to verify the block from. The block is built as a top level
 instances ``u_part0`` to ``u_part3``). Sections 2 to 8 describe ``mcr_top`` as
 the chip sees it. Section 9 gives the partition's own ports.
 
-The parameter ``PREFETCH_DEPTH`` (1 to 3, built as 2) is set in the design
+The parameter ``PREFETCH_DEPTH`` (1 to 3, built as 1) is set in the design
 package. The committed limit of a link is
 ``COMMIT_LIMIT = max(3, PREFETCH_DEPTH + 1)``, which is 3 as built.
 
@@ -319,6 +319,9 @@ reset, and until it leaves reset, the following holds.
   already written the table: the group then holds either the old bitmap or the
   new one, wholly, and software must read or rewrite it.
 * The ring domain keeps running and passes other frames.
+* An access that reaches a node in the first four ``ring_clk`` cycles after
+  ``rst_n`` rises may still be answered with ``error`` at 1, and is then not
+  performed.
 
 ``ing0_ready`` and ``ing1_ready`` rise at most 10 ``clk`` cycles after
 ``rst_n`` rises. A descriptor presented in the first cycle after the reset

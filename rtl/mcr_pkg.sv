@@ -5,7 +5,7 @@
 package mcr_pkg;
 
   // Prefetched heads a link
-  localparam int PREFETCH_DEPTH = 2;
+  localparam int PREFETCH_DEPTH = 1;
 
   // Committed places a link: output, read data and head registers
   localparam int COMMIT_LIMIT   = (PREFETCH_DEPTH + 1 > 3) ? PREFETCH_DEPTH + 1 : 3;
