@@ -1,0 +1,209 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl    Scan chains by location
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/read.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Clock domain of each scan flop
+# ----------------------------------------------------------------------
+
+# Follow a clock pin back through clock gates, buffers and inverters to
+# the clock port that drives it
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set domains [dict create $core_clock_port {} $ring_clock_port {}]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
+  set root [clock_root [$inst findITerm CLK]]
+  if {![dict exists $domains $root]} {
+    error "scan flop [$inst getName] has no clock from $core_clock_port or $ring_clock_port"
+  }
+  lassign [centre $inst] x y
+  dict lappend domains $root [list $inst $x $y]
+}
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+
+# A chain climbs the west half of its region in bands of four rows, each
+# band taken in turn eastwards and westwards, and comes down the east half
+# in the same way, so that it starts and ends at the inner edge
+proc serpentine {flops band upward} {
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {int([lindex $flop 2] / $band)}] $flop
+  }
+  set order {}
+  set bands [lsort -integer [dict keys $rows]]
+  if {!$upward} {
+    set bands [lreverse $bands]
+  }
+  set eastwards 1
+  foreach row $bands {
+    set sorted [lsort -integer -index 1 [dict get $rows $row]]
+    if {!$eastwards} {
+      set sorted [lreverse $sorted]
+    }
+    lappend order {*}$sorted
+    set eastwards [expr {!$eastwards}]
+  }
+  return $order
+}
+
+proc region_order {flops band} {
+  set by_x [lsort -integer -index 1 $flops]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lrange $by_x 0 [expr {$half - 1}]]
+  set east [lrange $by_x $half end]
+  concat [serpentine $west $band 1] [serpentine $east $band 0]
+}
+
+set dbu  [$block getDbUnitsPerMicron]
+set band [expr {int(4 * 0.27 * $dbu)}]
+
+set chains {}
+set core_flops [lsort -integer -index 1 [dict get $domains $core_clock_port]]
+set per_chain  [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $per_chain}]
+  set group [lrange $core_flops $first [expr {$first + $per_chain - 1}]]
+  dict set chains $chain [lmap flop [region_order $group $band] {lindex $flop 0}]
+}
+set ring_flops [lsort -integer -index 1 [dict get $domains $ring_clock_port]]
+dict set chains $ring_chain [lmap flop $ring_flops {lindex $flop 0}]
+
+# ----------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------
+
+# The last flop drives the scan output. It must be no synchroniser's
+# first stage, and its output net must carry no port already.
+proc fit_to_end {inst} {
+  global sync_first_stage
+  if {[string match $sync_first_stage [$inst getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}
+}
+
+dict for {chain flops} $chains {
+  if {[llength $flops] == 0} {
+    error "scan chain $chain has no flops"
+  }
+  set last [expr {[llength $flops] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {[fit_to_end [lindex $flops $index]]} break
+  }
+  if {$index < 0} {
+    error "scan chain $chain has no flop that may end it"
+  }
+  if {$index != $last} {
+    set end [lindex $flops $index]
+    set flops [lreplace $flops $index $index]
+    lappend flops $end
+    dict set chains $chain $flops
+  }
+}
+
+# ----------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------
+
+proc output_net {inst} {
+  global block
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set report [open $build_dir/scan_chains.txt w]
+dict for {chain flops} $chains {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$chain"]
+    [$block findBTerm "scan_in\[$chain\]"] connect $in_net
+  }
+  set previous $in_net
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $inst]
+  }
+
+  # The RTL ties the scan output. Its tie cell goes once nothing else
+  # reads it.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set readers 0
+    set drivers {}
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr readers
+      }
+    }
+    if {$readers == 0} {
+      foreach inst $drivers {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+
+  puts $report "chain $chain [llength $flops]"
+  foreach inst $flops {
+    puts $report "  [$inst getName]"
+  }
+  puts "scan chain $chain: [llength $flops] flops"
+}
+close $report
+
+write_db $build_dir/5_stitched.odb

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# mcr_part.mk    Partition flow, RTL to abstract
+# ----------------------------------------------------------------------
+
+PART_BUILD := $(BUILD)/mcr_part
+PART_LEVEL := flow/mcr_part
+PART_SDC   := constraints/mcr_part_func.sdc
+
+PART_RTL := rtl/mcr_pkg.sv $(filter-out rtl/mcr_pkg.sv rtl/mcr_top.sv $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+
+PART_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+PART_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
+
+PART_SYNTH_LIBS := $(call cell_libs,LVT,SS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(PART_MACRO_LIBS)
+
+# ----------------------------------------------------------------------
+# Stage environment
+# ----------------------------------------------------------------------
+
+part_env = DESIGN=mcr_part BUILD_DIR=$(PART_BUILD) LEVEL_DIR=$(PART_LEVEL) \
+           MACRO_LEFS="$(PART_MACRO_LEFS)" SDC_FILE=$(PART_SDC) \
+           SLOW_LIBS="$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS)" \
+           FAST_LIBS="$(FAST_CELL_LIBS) $(PART_MACRO_LIBS)"
+
+PART_COMMON := flow/common/read.tcl flow/common/report.tcl $(PART_LEVEL)/settings.tcl $(PART_SDC) tools/tools.mk
+
+# $(call part_stage,SCRIPT,INPUT_DB,LOG,EXTRA_ENV)
+part_stage = echo "mcr_part: $(3)" && mkdir -p $(PART_BUILD)/logs && \
+             env $(part_env) INPUT_DB=$(2) NETLIST=$(PART_BUILD)/synth/mcr_part.v $(4) \
+             $(call layout,$(1),$(PART_BUILD)/logs/$(3).log) && \
+             $(call log_gate,$(PART_BUILD)/logs/$(3).log)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+$(PART_BUILD)/stamps/synth: FORCE
+	@STAMP_TEXT="$(PART_SYNTH_LIBS) $(SYNTH_DONT_USE)" $(STAMP) $@ $(PART_RTL) tools/synth.tcl $(PART_SDC) tools/tools.mk
+
+$(PART_BUILD)/synth/mcr_part.v: $(PART_BUILD)/stamps/synth
+	rm -rf $(PART_BUILD)/synth && mkdir -p $(PART_BUILD)/synth
+	env DESIGN=mcr_part SYNTH_DIR=$(PART_BUILD)/synth RTL_FILES="$(PART_RTL)" \
+	  SYNTH_LIB_FILES="$(PART_SYNTH_LIBS)" SYNTH_SDC=$(PART_SDC) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	  $(call synthesize,$(PART_BUILD)/synth/synth.log)
+	grep -E 'FLOW-040|FLOW-042' $(PART_BUILD)/synth/synth.log || true
+
+# ----------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ----------------------------------------------------------------------
+
+$(PART_BUILD)/stamps/floorplan: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/floorplan.tcl $(PART_LEVEL)/macros.tcl $(PART_LEVEL)/pins.tcl
+
+$(PART_BUILD)/1_floorplan.odb: $(PART_BUILD)/stamps/floorplan $(PART_BUILD)/synth/mcr_part.v
+	@$(call part_stage,flow/common/floorplan.tcl,,1_floorplan)
+
+$(PART_BUILD)/stamps/scan_swap: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/scan_swap.tcl
+
+$(PART_BUILD)/2_scan.odb: $(PART_BUILD)/stamps/scan_swap $(PART_BUILD)/1_floorplan.odb
+	@$(call part_stage,flow/common/scan_swap.tcl,$(PART_BUILD)/1_floorplan.odb,2_scan)
+
+$(PART_BUILD)/stamps/pdn: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/pdn.tcl $(PART_LEVEL)/pdn.tcl
+
+$(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/stamps/pdn $(PART_BUILD)/2_scan.odb
+	@$(call part_stage,flow/common/pdn.tcl,$(PART_BUILD)/2_scan.odb,3_pdn)
+
+# ----------------------------------------------------------------------
+# Placement and scan chains
+# ----------------------------------------------------------------------
+
+$(PART_BUILD)/stamps/global: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/place_global.tcl
+
+$(PART_BUILD)/4_global.odb: $(PART_BUILD)/stamps/global $(PART_BUILD)/3_pdn.odb
+	@$(call part_stage,flow/common/place_global.tcl,$(PART_BUILD)/3_pdn.odb,4_global)
+
+$(PART_BUILD)/stamps/stitch: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/scan_stitch.tcl
+
+$(PART_BUILD)/5_stitched.odb: $(PART_BUILD)/stamps/stitch $(PART_BUILD)/4_global.odb
+	@$(call part_stage,flow/common/scan_stitch.tcl,$(PART_BUILD)/4_global.odb,5_stitch)
+
+$(PART_BUILD)/stamps/detail: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/place_detail.tcl
+
+$(PART_BUILD)/6_placed.odb: $(PART_BUILD)/stamps/detail $(PART_BUILD)/5_stitched.odb
+	@$(call part_stage,flow/common/place_detail.tcl,$(PART_BUILD)/5_stitched.odb,6_placed)
+
+$(PART_BUILD)/placed.png: $(PART_BUILD)/6_placed.odb flow/common/picture.tcl
+	$(call picture,$(PART_BUILD)/placed.def,$@,$(PART_MACRO_LEFS))
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: synth-part floorplan-part pdn-part place-part
+
+synth-part:     $(PART_BUILD)/synth/mcr_part.v
+floorplan-part: $(PART_BUILD)/1_floorplan.odb
+pdn-part:       $(PART_BUILD)/3_pdn.odb
+place-part:     $(PART_BUILD)/6_placed.odb $(PART_BUILD)/placed.png
