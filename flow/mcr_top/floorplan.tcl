@@ -1,0 +1,108 @@
+# ----------------------------------------------------------------------
+# floorplan.tcl    Die, partitions, table macros and rows
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_physical
+read_verilog $netlist
+link_design mcr_top
+read_sdc $sdc_func
+
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+set part_master [[ord::get_db] findMaster mcr_part]
+set part_width  [to_um [$part_master getWidth]]
+set part_height [to_um [$part_master getHeight]]
+
+set west_x   [snap_up $side_margin $part_grid]
+set east_x   [snap_up [expr {$west_x + $part_width + $channel}] $part_grid]
+set die_w    [snap_up [expr {$east_x + $part_width + $side_margin}] $part_grid]
+
+set south_y  [snap_up $edge_strip $row_height]
+set spine_lo [expr {$south_y + $part_height}]
+set north_y  [snap_up [expr {$spine_lo + $spine_height}] $row_height]
+set die_h    [snap_up [expr {$north_y + $part_height + $edge_strip}] $row_height]
+set centre_x [expr {$die_w / 2}]
+set centre_y [expr {($spine_lo + $north_y) / 2}]
+
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um, spine %.3f um" \
+  $die_w $die_h $part_width $part_height [expr {$east_x - $west_x - $part_width}] [expr {$north_y - $spine_lo}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list 0 0 $die_w $die_h]
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# u_part0 and u_part1 north, u_part2 and u_part3 mirrored below the spine,
+# so that every partition's inner edge faces the spine
+set partitions [instances_of mcr_part]
+if {[llength $partitions] != 4} {
+  error "floorplan: [llength $partitions] partitions found, 4 expected"
+}
+set part_places [list \
+  [list $west_x $north_y R0] \
+  [list $east_x $north_y R0] \
+  [list $west_x $south_y MX] \
+  [list $east_x $south_y MX]]
+
+foreach inst $partitions place $part_places {
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# ----------------------------------------------------------------------
+# Table macros
+# ----------------------------------------------------------------------
+
+# Macro k holds bank k/2 and half k%2. The two banks of one half face one
+# decode channel, and the merge lies between the halves at the centre.
+set tables [instances_of fakeram7_2048x39]
+if {[llength $tables] != 4} {
+  error "floorplan: [llength $tables] table macros found, 4 expected"
+}
+set table_master [[lindex $tables 0] getMaster]
+set table_width  [to_um [$table_master getWidth]]
+set table_height [to_um [$table_master getHeight]]
+set table_y      [snap_up [expr {$centre_y - $table_height / 2}] $row_height]
+
+set inner_west [expr {$centre_x - $merge_width / 2 - $table_width}]
+set inner_east [expr {$centre_x + $merge_width / 2}]
+set table_places [dict create \
+  0 [list [expr {$inner_west - $decode_channel - $table_width}] MY] \
+  2 [list $inner_west R0] \
+  1 [list $inner_east MY] \
+  3 [list [expr {$inner_east + $table_width + $decode_channel}] R0]]
+
+foreach inst $tables {
+  regexp {g_macro\\?\[(\d)} [$inst getName] -> index
+  lassign [dict get $table_places $index] x orient
+  set x [snap_up $x $part_grid]
+  place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation $orient -exact
+}
+
+# ----------------------------------------------------------------------
+# Keep-outs and rows
+# ----------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y 0.54
+
+foreach inst [concat $partitions $tables] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "floorplan: %-40s %-5s %9.3f %9.3f %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+    [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+save_checkpoint 1_floorplan
