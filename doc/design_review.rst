@@ -44,7 +44,7 @@ software relies on.
        used (specification, section 13). Not built yet.
      - failover bench run that toggles down flags under full-rate class-0
        traffic with the backup stalled, asserting every region at or below 16
-       (failover test plan)
+       (failover test plan, specification section 13.1, not written yet)
    * - DR-2
      - Link 3 is down with backup 4 while link 4 is down with backup 5, or 3
        and 4 back each other up. Copies land in a queue that never drains, its
@@ -52,7 +52,8 @@ software relies on.
      - serious
      - A backup must be up and not the link itself. A ring write that breaks
        this is answered with the error flag and not applied. Not built yet.
-     - failover bench run with rejected ring writes (failover test plan)
+     - failover bench run with rejected ring writes (failover test plan, not
+       written yet)
    * - DR-3
      - At power-up slice 9 has nothing queued, so its root gate stays closed
        and the synchronous reset never reaches it. Its read and write pointers
@@ -62,8 +63,8 @@ software relies on.
      - Every gate enable, root and inserted, includes the synchronised reset.
        The reset lengths cover the gate latency and the registered reset
        stages.
-     - bench run test=resets from a random start state, and the own
-       four-state simulation after reset
+     - bench run test=resets (each reset alone, at its shortest, and both
+       together), and the own four-state simulation after reset
    * - DR-4
      - With no traffic, a ring write to group 5 needs a table macro clock
        edge, but the spine root gate is closed. The access is never
@@ -71,7 +72,7 @@ software relies on.
      - serious
      - The spine root gate opens while a ring access to the top's core
        registers is staged or pending.
-     - bench run test=idle (table written and read while idle)
+     - bench run test=table (programming and read-back while idle)
    * - DR-5
      - The block is idle and ``ing0_valid`` rises with ready high. The
        valid arrives about 900 ps after the clock source, and a root gate
@@ -80,7 +81,7 @@ software relies on.
      - Skid buffers, ready registers and the top ring node's core side are
        on ungated branches. The spine gate opens from the registered skid
        head.
-     - bench run test=idle (one descriptor after a long idle), and placed
+     - bench run test=first (one descriptor after a long idle), and placed
        timing of the gate enables
    * - DR-6
      - A headroom of T + 4 left no margin at a threshold of 12, the failover
@@ -90,9 +91,9 @@ software relies on.
      - Occupancy counted at enqueue and a head status register, peak T + 5.
        Thresholds clamped to 1 to 10 in both revisions. The bound is derived
        from the RTL's stages.
-     - bench run test=thresholds (lossless hold at threshold 10 with outputs
-       stalled, asserting no region above 16, and writes of 0 and 16 read
-       back clamped)
+     - bench run test=thresholds (lossless regions at thresholds 1 and 10
+       with outputs stalled, no region above its threshold plus 5 or above
+       15, and writes outside 1 to 10 read back clamped)
    * - DR-7
      - With the issue registers at the partition pins, 238 um of wire was
        added to a hold path of about 14 gate stages, about 840 to 960 ps
@@ -118,8 +119,9 @@ software relies on.
      - One copy a cycle at every depth (read enable from the current pop).
        The outline is derived at RTL freeze at the chosen depth, after a trial
        synthesis of the failover logic.
-     - bench figure link_copies_per_kcycle, an own simulation at depths 1
-       and 3, and the own floorplan check of utilisation
+     - bench figure link_copies_per_kcycle (test=workload), an own
+       simulation at depths 1 and 3, and the own floorplan check of
+       utilisation
    * - DR-10
      - The SEC-DED paths were estimated without the macro's 218 ps, its 10%
        derate and the XOR depth. The queue read through syndrome and
@@ -136,7 +138,7 @@ software relies on.
      - The core side leaves reset with its reset flag set and takes no
        request until the ring side has lowered it, so a pending access is
        never executed. ``rst_n`` lasts at least 4 ``ring_clk`` cycles.
-     - bench run test=ring_reset_transfer (reset in each cycle of a transfer)
+     - bench run test=crossing (core reset in each cycle of a transfer)
    * - DR-12
      - Link 9 is stalled with two class-3 copies prefetched when a class-0
        copy arrives. The class-3 copies leave first when ready returns.
@@ -153,7 +155,7 @@ software relies on.
      - The backup number is delayed with the down flag, in the same
        registers, outside the slice clock gates. Not built yet.
      - failover bench run that changes a backup under full-rate traffic
-       (failover test plan)
+       (failover test plan, not written yet)
    * - DR-14
      - The top's IR run loads no current at the four partitions, because
        their abstracts carry no power, so the top's figure is far too low.
@@ -187,4 +189,5 @@ software relies on.
      - moderate
      - Specified as wholly old or wholly new. Software reads the group back
        or writes it again, and the reference model accepts both.
-     - bench run test=ring_reset_transfer (reset in each cycle)
+     - bench run test=crossing (table write cut by a core reset, read back
+       as wholly old or wholly new)

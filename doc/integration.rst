@@ -75,21 +75,24 @@ ing0_*, ing1_*             clk        470 ps      470 ps       west
 copy_* (links 0-31)        clk        380 ps      380 ps       north
 copy_* (links 32-63)       clk        380 ps      380 ps       south
 ring_in_*, ring_out_*      ring_clk   4 ns        4 ns         west
-scan_in, scan_out (shift)  clk,       4 ns        4 ns
+scan_in, scan_out (shift)  clk,       4 ns        4 ns         west
                            ring_clk
 ========================== ========== =========== ============ ============
 
-Inputs are characterised for a BUFx4 driver and outputs for a 4 fF load. In
+The resets, ``ring_clk``, ``scan_en`` and ``test_mode`` also enter on the west
+edge, at the spine's west end, and ``clk`` enters on the north edge at the
+centre line. Inputs are characterised for a BUFx4 driver and outputs for a
+4 fF load. In
 functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode
 both are held at 1 and both clocks run at 10 ns.
 
 5 Hand-off views
 ================
 
-The repository's Makefile builds the views below for each revision from a
-clean checkout. The Liberty views come from the block's own layout and
-parasitics, one for each corner, and are written without the driving cell of
-the clock port.
+The hand-off consists of the views below, for each revision, built by the
+repository's Makefile from a clean checkout. At this revision the Makefile
+builds the partition as far as placement, and the hand-off targets are not in
+place yet.
 
 ================ ==============================================================
 View             Contents
@@ -133,7 +136,9 @@ no node.
 7 Power
 =======
 
-The block's supply mesh lies on M8 and M9, and the chip's grid joins it there.
+The block's supply mesh lies on M8 and M9, with its supply pins (``VDD`` and
+``VSS``) on the M9 straps at a pitch of 21.6 um, and the chip's grid joins it
+there.
 The static drop limit of 3% per rail is shared as 2.0% in the top level and
 1.0% in each partition, so the chip's own drop to the block's mesh is outside
 that figure. The macro powers assumed are 1.2 mW for each of the 64 queue

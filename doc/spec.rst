@@ -121,7 +121,7 @@ are fewer than
 
     COMMIT_LIMIT = max(3, PREFETCH_DEPTH + 1)
 
-which is 3 at the built depth of 2. At a depth of 1 the read data register
+which is 3 at the built depth of 1. At this depth the read data register
 also holds its copy under a stall, because the two places behind it are fewer
 than the three committed copies. A copy that becomes readable while the link
 is stalled can see at most COMMIT_LIMIT copies of lower priority leave ahead
@@ -425,9 +425,8 @@ placement.
 The die is a rectangle of about 2:1. Partitions 0 and 1 sit north, west and
 east, and partitions 2 and 3 sit south, mirrored about the x axis. The spine
 lies between the two rows. Each partition is held at 50% utilisation
-(standard cells and macros over the core area) at RTL freeze. The derivation
-from the estimates is given in the table below. It is repeated at RTL freeze
-from the netlist at the chosen PREFETCH_DEPTH, before the outline is frozen.
+(standard cells and macros over the core area) at RTL freeze. The first
+outline, derived from the estimates, is given in the table below.
 
 ====================================== =================================================
 Quantity                               Value
@@ -438,19 +437,26 @@ partition area at 50%                  (3,746 + 3,750) / 0.5 = 15,000 um2
 spine height S                         180 um (upright 166.6 um table macros)
 port buffer strip, north and south     4 um each
 channel between partitions             10 um (limit 12)
-clearance at the west and east ends    2 um each
+clearance at the west and east ends    about 2 um each
 die height                             2H + 180 + 2 x 4 = 2H + 188
 die width                              2W + 10 + 2 x 2 = 2W + 14
 2:1 outline                            2W + 14 = 2 (2H + 188), so W = 2H + 181
-partition W x H                        W x H = 15,000 gives 286 x 52.5 um
-die                                    586 x 293 um
+partition W x H                        W x H = 15,000 gives 285.9 x 52.5 um
+partition on the placement grid        286.2 x 52.65 um
+die                                    about 587 x 293 um
 ====================================== =================================================
 
-The failover revision keeps this outline. Its logic is about 8% of the whole
-block, about 2,240 cells a partition if all of it falls there. That brings a
-partition to (3,746 + 27,240 x 0.15) / 15,000 = 52% against the limit of 55%.
-A trial synthesis of the failover logic checks this figure before the outline
+A trial synthesis gave 27,859 cells a partition at a PREFETCH_DEPTH of 1,
+29,938 at 2 and 31,608 at 3. Depth 1 comes nearest the estimate and is the
+built depth. Its count is 11% above the estimate, so the outline is derived
+again from the frozen netlist's cell area, with the same equations, before it
 is frozen.
+
+The failover revision keeps the outline. Its logic is about 8% of the whole
+block, about 2,240 cells a partition if all of it falls there. On the first
+outline that brings a partition to (3,746 + 27,240 x 0.15) / 15,000 = 52%
+against the limit of 55%. A trial synthesis of the failover logic checks the
+figure on the frozen outline before it is frozen.
 
 8.2 Partition
 -------------
@@ -462,19 +468,24 @@ outer side, so every link's data flows straight across the partition. The
 macros are placed unrotated or mirrored (R0, MX, MY or R180), because their
 pins and supply stripes lie on M4 along one long edge.
 
-The pins of a partition are given in the table below.
+The pins of a partition are given in the table below. All of them are on
+M5.
 
-==================================== ============ =====================================
-Pins                                 Count        Place
-==================================== ============ =====================================
-copy_valid, copy_ready, copy_desc    16 x 59      outer edge, above their slices, M5
-in_*, status_full, rst_n, clk        165          inner edge, centre
-ring_in_*, ring_rst_n                56           west end
-ring_out_*                           55           east end
-==================================== ============ =====================================
+==================================== ======= ==============================================
+Pins                                 Count   Place
+==================================== ======= ==============================================
+copy_valid, copy_ready, copy_desc    944     outer edge, the 59 of each link above its slice
+in_*, status_full, rst_n, clk        165     inner edge, centre
+ring_in_*, ring_rst_n, ring_clk,     58      inner edge, west end
+scan_in[8]
+ring_out_*, scan_out[8]              56      inner edge, east end
+scan_in[0:7], scan_out[0:7]          16      inner edge, at the ends of each slice pair
+scan_en, test_mode                   2       inner edge, west of the centre
+==================================== ======= ==============================================
 
-The 944 copy pins share the 286 um outer edge at a pitch of 286 / 944 =
-0.30 um, about six M5 tracks, with 59 pins over each 17.9 um slice.
+The copy pins are set at a pitch of 0.288 um (six M5 tracks), so the 59 pins
+of a link span 16.7 um of its 17.9 um slice, and the 944 pins fill the outer
+edge with room to spare.
 
 8.3 Spine
 ---------
@@ -491,7 +502,10 @@ edge pins of the four partitions.
 
 Partitions route on M1 to M6 and carry their supply straps and pins up to M6.
 The top routes on M1 to M7, carries its supply mesh on M8 and M9, and joins
-the partitions' M6 straps through M7.
+the partitions' M6 straps through M7. At the top, ``clk`` enters on the north
+edge in the channel between ``u_part0`` and ``u_part1``, the copy ports leave
+above and below their partitions, and every other port enters at the spine's
+west end.
 
 9 Clock distribution
 ====================
@@ -548,19 +562,19 @@ scan_in, scan_out (shift)  clk,       4 ns        4 ns
 The partition's own port budgets are given in the table below, with the
 time that each leaves to either side of the boundary.
 
-==================== ========== ============ ============================= ===============================
-Ports                Clock      Budget       Top side                      Partition side
-==================== ========== ============ ============================= ===============================
-in_*, rst_n          clk        400 ps in    issue register and 240 um     513 ps to the input register
-                                             of wire, about 350 ps
-status_full          clk        450 ps out   450 ps to the spine status    463 ps from the status register
-                                             register
-copy_valid,          clk        440 ps out   60 ps of port buffer, then    473 ps from the output register
-copy_desc                                    the port's 380 ps
-copy_ready           clk        440 ps in    the port's 380 ps and 60 ps   433 ps for the 240 ps cone
-                                             of port buffer
-ring_*, ring_rst_n   ring_clk   4 ns         register to pin               register to pin
-==================== ========== ============ ============================= ===============================
+==================== ========== ============ ============================== ===============================
+Ports                Clock      Budget       Top side                       Partition side
+==================== ========== ============ ============================== ===============================
+in_*, rst_n          clk        400 ps in    80 ps clock-to-output and      513 ps to the input register
+                                             320 ps over 240 um of wire
+status_full          clk        450 ps out   350 ps of wire, 20 ps setup,   463 ps from the status register
+                                             80 ps margin
+copy_valid,          clk        440 ps out   50 ps port buffer, 10 ps       473 ps from the output register
+copy_desc                                    strip, then the port's 380 ps
+copy_ready           clk        440 ps in    the port's 380 ps, then 60 ps  433 ps for the 240 ps cone
+                                             of buffer and strip
+ring_*, ring_rst_n   ring_clk   4 ns         register to pin                register to pin
+==================== ========== ============ ============================== ===============================
 
 The clock budgets split the period (943 ps less 30 ps of uncertainty). The
 ring budgets do not. Each partition's ring paths run from a register to a pin
@@ -595,6 +609,18 @@ for the failover muxes.
 
 11 Power grid and IR drop
 =========================
+
+The supply grid of each level is given in the table below. Both levels have
+M1 and M2 rails on every row.
+
+=========== ============ ========================================= ==============
+Level       Layer        Straps                                    Pins
+=========== ============ ========================================= ==============
+mcr_part    M5, M6       every 5.4 um                              M6 straps
+mcr_top     M7           every 10.8 um, landing on the partitions'
+                         M6 straps and the table macros' M4
+mcr_top     M8, M9       every 21.6 um, 1.6 um wide                M9 straps
+=========== ============ ========================================= ==============
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The shares and the macro powers are given in the table below.
@@ -675,3 +701,25 @@ The rules are as follows.
 The extra stage takes the accept-to-write count to 8 cycles, within the limit
 of 9. The final partition must stay at or below 55% utilisation and meet every
 target of section 12.
+
+13.1 Failover test plan
+-----------------------
+
+The failover revision's bench runs add the cases given in the table below to
+those of the base revision, which it must pass unchanged.
+
+=========================== ===================================================================
+Case                        Check
+=========================== ===================================================================
+redirect                    a down link's copies reach its backup, one copy where both are
+                            named, and REDIRECTS counts them
+status                      a down link's full bits follow its backup's
+flag toggle                 down flags set and cleared under full-rate class-0 traffic with the
+                            backup stalled, no region above its threshold plus 6
+backup change               a down link's backup changed under full-rate class-0 traffic, no
+                            region above its threshold plus 6
+rejected writes             a backup that is down or the link itself, and a down flag on a
+                            link that is a backup, each answered with the error flag and not
+                            applied
+idle slice                  a flag change while the slices are gated, then traffic at once
+=========================== ===================================================================
