@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# run.sh    Build the testbench in Verilator and run its tests
+# ----------------------------------------------------------------------
+set -euo pipefail
+
+cd "$(dirname "$0")/.."
+build=build/tb
+mkdir -p "$build"
+
+# Sources, package first; RTL_DIR may name another copy of rtl/
+rtl=${RTL_DIR:-rtl}
+{
+  echo "$rtl/mcr_pkg.sv"
+  ls "$rtl"/*.sv | grep -v mcr_pkg.sv
+  ls macros/*.v
+  echo model/mcr_model.sv
+  echo tb/mcr_tb.sv
+} > "$build/files.f"
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module mcr_tb -f "$build/files.f" -Mdir "$build/obj" -j 4 \
+  -o mcr_tb > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+# One run per line of tb/tests, each with the core clock period last
+period=${PERIOD_NS:-0.943}
+status=0
+while read -r args; do
+  [ -z "$args" ] && continue
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  start=$(date +%s.%N)
+  "$build/obj/mcr_tb" $args +period_ns=$period > "$build/$name.log" 2>&1 || true
+  end=$(date +%s.%N)
+  last=$(tail -1 "$build/$name.log")
+  printf '%-40s %6.2f s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$last"
+  [ "$last" = "BENCH PASS" ] || status=1
+done < "${1:-tb/tests}"
+exit $status
