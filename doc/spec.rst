@@ -351,8 +351,9 @@ clock named.
 ============== ======================================================== ===========
 Reset          Covers                                                   Edges
 ============== ======================================================== ===========
-rst_n          the registered stage after the synchroniser, which       1 clk
-               feeds the top and the four partitions alike
+rst_n          the registered stage at the top, after the synchroniser  1 clk
+rst_n          the partition's own stage, one for its shared logic and  1 clk
+               one in each slice
 rst_n          the clearing edge of every core register, gated or not   1 clk
 rst_n          the ring side of each node seeing the core reset         3 ring_clk
                through its two-flop synchroniser
@@ -363,8 +364,9 @@ ring_rst_n     the clearing edge of every ring register                 1 ring_c
 The assertion is asynchronous at the synchroniser, so the clearing starts in
 the cycle in which a reset falls. A root gate adds no edge, because its enable
 includes the staged reset and the gate's latch passes it in the low phase of
-the same cycle. Two ``clk`` edges therefore clear every core register, one
-more covers a metastable first sample, and 16 leave a wide margin.
+the same cycle. Three ``clk`` edges therefore clear every core register, and
+16 leave a wide margin. The partition registers the reset again so that the
+reset net of each slice stays inside the slice and off the port budget.
 
 The four ``ring_clk`` cycles make a core reset visible to every ring side.
 After a core reset the core side of a node ignores a request that is already
@@ -386,12 +388,15 @@ is low. The write of such an access may have been performed.
 The release takes two synchroniser edges and the registered stage. Every ring
 side leaves reset at the third or fourth ``ring_clk`` edge after
 ``ring_rst_n`` rises, so software sends frames from the fifth cycle. After
-``rst_n`` rises, the top and the partitions leave reset together at the
-third or fourth ``clk`` edge, and the ingress ready registers rise one edge
-later, well within the 10 cycles allowed. The ring sides see the release
-through their synchronisers, so an access that reaches a node in the first
-four ``ring_clk`` cycles after ``rst_n`` rises can still be answered with the
-error flag, and is then not performed.
+``rst_n`` rises, the top leaves reset at the third or fourth ``clk`` edge and
+the partitions one edge later. The ingress ready registers rise together with
+the partitions' release, well within the 10 cycles allowed, and the first
+descriptor that they let in reaches a partition five cycles after that. The ring sides see
+the release through their synchronisers, at most five ``clk`` edges and three
+``ring_clk`` edges after ``rst_n`` rises. At 100 MHz that is within the first
+four ``ring_clk`` cycles, and an access that reaches a node in that window can
+still be answered with the error flag, and is then not performed. With a
+faster ring clock the window is longer in ``ring_clk`` cycles.
 
 7 Scan
 ======
@@ -446,8 +451,8 @@ partition on the placement grid        286.2 x 52.65 um
 die                                    about 587 x 293 um
 ====================================== =================================================
 
-A trial synthesis gave 27,859 cells a partition at a PREFETCH_DEPTH of 1,
-29,938 at 2 and 31,608 at 3. Depth 1 comes nearest the estimate and is the
+A trial synthesis, before scan, gave 27,859 cells a partition at a
+PREFETCH_DEPTH of 1, 29,938 at 2 and 31,608 at 3. Depth 1 comes nearest the estimate and is the
 built depth. Its count is 11% above the estimate, so the outline is derived
 again from the frozen netlist's cell area, with the same equations, before it
 is frozen.
@@ -511,12 +516,13 @@ west end.
 ====================
 
 The ``clk`` port lies on the north edge at the die's centre line. A buffered
-trunk on upper metal runs south along the centre line to the spine centre and
-splits into an H that reaches the clock pin at the centre of each partition's
-inner edge. Every partition pin is then the same distance from the port: 146
+trunk on M6 and M7 runs south along the centre line to the spine centre and
+splits into an H, with one buffer west and one east at the x of the
+partitions' clock pins, each driving the north and the south partition's
+``clk`` pin at the centre of its inner edge. Every partition pin is then the same distance from the port: 146
 um down to the spine centre, 148 um east or west and 90 um north or south, 385
-um in all. The top's own registers are clocked from the same trunk and are
-delayed to match. The queue macros' clock pins are taken about 40 ps early,
+um in all. The top's own registers hang on a tap at the spine centre whose
+root is delayed by buffers to meet the partitions' mean arrival. The queue macros' clock pins are taken about 40 ps early,
 to meet the macros' 50 ps hold with few buffers.
 
 The insertion budget at the slow corner is given in the table below. The
