@@ -202,7 +202,9 @@ frame on ``ring_in_*`` with ``ring_in_valid`` high for one ``ring_clk`` cycle,
 with ``done`` and ``error`` at 0, and waits for the frame to come back on
 ``ring_out_*`` before it sends the next. The frame passes the nodes in the
 order of the table below, and the node whose number equals the hop count owns
-the access. Each node that passes a frame on lowers its hop count by one.
+the access. Every node lowers the hop count by one as it sends a frame on,
+the owning node too, so every frame comes back with its hop count lowered by
+five (modulo 8).
 
 ===== ==========================================
 Hop   Node

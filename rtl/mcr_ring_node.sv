@@ -148,7 +148,7 @@ module mcr_ring_node
     end else if (answer) begin
       out_valid <= 1'b1;
       out_write <= held_write;
-      out_hop   <= '0;
+      out_hop   <= '1;
       out_addr  <= held_addr;
       out_done  <= 1'b1;
       out_error <= answer_error;
@@ -161,7 +161,7 @@ module mcr_ring_node
     end else begin
       out_valid <= in_valid && !owned;
       out_write <= in_write;
-      out_hop   <= in_done ? in_hop : in_hop - 1'b1;
+      out_hop   <= in_hop - 1'b1;
       out_addr  <= in_addr;
       out_data  <= in_data;
       out_done  <= in_done;
