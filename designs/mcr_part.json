@@ -1,0 +1,94 @@
+{
+  "top": "mcr_part",
+  "files": [
+    "rtl/mcr_pkg.sv",
+    "rtl/mcr_clock_gate.sv",
+    "rtl/mcr_sync.sv",
+    "rtl/mcr_queue_ram.sv",
+    "rtl/mcr_ring_node.sv",
+    "rtl/mcr_secded64_syndrome.sv",
+    "rtl/mcr_secded64_correct.sv",
+    "rtl/mcr_link_regs.sv",
+    "rtl/mcr_link_dequeue.sv",
+    "rtl/mcr_link_slice.sv",
+    "rtl/mcr_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "mcr_tb",
+    "files": [
+      "rtl/mcr_arbiter.sv",
+      "rtl/mcr_ingress.sv",
+      "rtl/mcr_merge.sv",
+      "rtl/mcr_reset_sync.sv",
+      "rtl/mcr_secded39_decode.sv",
+      "rtl/mcr_secded39_encode.sv",
+      "rtl/mcr_secded64_encode.sv",
+      "rtl/mcr_table.sv",
+      "rtl/mcr_table_ram.sv",
+      "rtl/mcr_top.sv",
+      "rtl/mcr_top_regs.sv",
+      "model/mcr_model.sv",
+      "tb/mcr_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +ring_ns=10",
+      "+test=hold +ring_ns=2",
+      "+test=thresholds +ring_ns=2",
+      "+test=table +ring_ns=2",
+      "+test=first +ring_ns=2",
+      "+test=resets +ring_ns=2",
+      "+test=crossing +ring_ns=2",
+      "+test=crossing +ring_ns=10 +step=6",
+      "+test=order +ring_ns=2",
+      "+test=random +seed=1 +ring_ns=2",
+      "+test=random +seed=2 +ring_ns=2",
+      "+test=random +seed=3 +ring_ns=10"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mcr_model.sv",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mcr_part/settings.tcl",
+    "sdc": [
+      "constraints/mcr_part_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------
+# mcr_part.toml    Sign-off configuration of the partition
+# ----------------------------------------------------------------------
+
+include = "signoff/mcr_part.limits.toml"
+design  = "designs/mcr_part.json"
+patience = 3
+
+[files]
+synth = "build/mcr_part/synth/mcr_part.v"
+def   = "build/mcr_part/final.def"
+gds   = "build/mcr_part/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mcr_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mcr_part_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets, derived from the top level's
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "status_full*"
+modes     = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "copy_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.*"]
+reason = "request, acknowledge and core reset between ring_clk and clk"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped for scan flops and stitched after placement"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
