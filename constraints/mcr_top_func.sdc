@@ -37,9 +37,13 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_2048x39]
 # Mode
 # ----------------------------------------------------------------------
 
-# Scan shift and the reset bypass are off in functional mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Scan shift and the reset bypass are off in functional mode. The layout
+# flow sets flow_test_free to leave both pins free, so that the shift
+# paths get hold repair as well.
+if {![info exists ::flow_test_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # ----------------------------------------------------------------------
 # Port electrical

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 read_physical
 read_verilog $netlist
 link_design mcr_top
+set flow_test_free 1
 read_sdc $sdc_func
 
 proc snap_up {value grid} {
@@ -89,6 +90,45 @@ foreach inst $tables {
   lassign [dict get $table_places $index] x orient
   set x [snap_up $x $part_grid]
   place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation $orient -exact
+}
+
+# ----------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------
+
+# The merge and the issue registers stay between the two inner macros, and
+# the table's registers in the decode channels. Left to itself the placer
+# spreads the hold decision towards the four partitions' input pins.
+set block [ord::get_db_block]
+set table_lo [um $table_y]
+set table_hi [um [expr {$table_y + $table_height}]]
+proc column {x_lo x_hi {y_lo ""} {y_hi ""}} {
+  if {$y_lo eq ""} {
+    set y_lo $::table_lo
+    set y_hi $::table_hi
+  }
+  list [um [expr {$x_lo + $::macro_halo}]] $y_lo [um [expr {$x_hi - $::macro_halo}]] $y_hi
+}
+set merge_box  [column [expr {$inner_west + $table_width}] $inner_east \
+  [um [expr {$centre_y - $merge_height / 2}]] [um [expr {$centre_y + $merge_height / 2}]]]
+set decode_low [column [expr {$inner_west - $decode_channel}] $inner_west]
+set decode_high [column [expr {$inner_east + $table_width}] [expr {$inner_east + $table_width + $decode_channel}]]
+
+foreach {name module boxes} [list merge u_merge [list $merge_box] table u_table [list $decode_low $decode_high]] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$module.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: region $name holds $members cells of $module"
 }
 
 # ----------------------------------------------------------------------

@@ -46,6 +46,7 @@ proc read_physical {} {
 proc load_checkpoint {name} {
   read_physical
   read_db $::build/$name.odb
+  set ::flow_test_free 1
   read_sdc $::sdc_func
   source $::platform/setRC.tcl
   set_extraction_rules_file $::platform/rcx_patterns.rules

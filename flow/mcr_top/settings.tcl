@@ -51,9 +51,12 @@ set site_width    0.054
 set part_grid     0.432
 
 # Table macros at the spine centre: each half's two banks face one
-# decode channel, and the merge sits between the two halves
+# decode channel, and the merge sits between the two halves. The merge
+# region is kept short, because the hold decision gathers the status of
+# both rows and sends its result back to all of them in one cycle.
 set decode_channel 14.0
 set merge_width    44.0
+set merge_height   72.0
 # Rows stop this far from every macro and partition
 set macro_halo      1.0
 
