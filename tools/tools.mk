@@ -32,3 +32,10 @@ LAYOUT_LOG_ERRORS := \[WARNING STA-[0-9]+\] .* not found\.|\[WARNING STA-[0-9]+\
 
 # $(call log_gate,LOG)
 log_gate = ! grep -E '$(LAYOUT_LOG_ERRORS)' $(1) || { echo "$(1): constraint or script object matches nothing"; exit 1; }
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# $(call equivalence,TOP,FOLDER,NETLIST,STAGES,REMOVED_PORTS,LIBS,RTL)
+equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(6)" $(7)
