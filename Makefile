@@ -44,7 +44,7 @@ TYP_CELL_LIBS   := $(foreach vt,$(LAYOUT_FLAVOURS),$(call cell_libs,$(vt),TT))
 # crowd the pins, scan flops (swapped in after the floorplan), the Q flop
 # with no scan twin and, for now, the other flavours
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* ICG* *_ASAP7_75t_SL *_ASAP7_75t_R
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL *_ASAP7_75t_R
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 
 export TECH_LEF CELL_LEFS DONT_USE_CELLS
 
@@ -70,7 +70,7 @@ ci: ci-part $(CI_TARGETS)
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run $$config --only lock,design,bench || exit 1; \
 	done
-	signoff run signoff/mcr_part.toml --early $(PART_BUILD)/ci/stitched.def
+	signoff run signoff/mcr_part.toml --early $(PART_BUILD)/placed.def
 
 FORCE:
 

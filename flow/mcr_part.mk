@@ -101,3 +101,63 @@ synth-part:     $(PART_BUILD)/synth/mcr_part.v
 floorplan-part: $(PART_BUILD)/1_floorplan.odb
 pdn-part:       $(PART_BUILD)/3_pdn.odb
 place-part:     $(PART_BUILD)/6_placed.odb $(PART_BUILD)/placed.png
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+PART_CHECK_ENV = LEVEL_DIR=$(PART_LEVEL) MACRO_LEFS="$(PART_MACRO_LEFS)"
+
+# $(call check_floorplan,DB,LOG)
+check_floorplan = echo "mcr_part: floorplan check of $(1)" && mkdir -p $(dir $(2)) && \
+                  env $(PART_CHECK_ENV) CHECK_DB=$(1) $(call layout,scripts/check_floorplan.tcl,$(2)) && \
+                  grep -E '^(PASS|FAIL)' $(2)
+
+$(PART_BUILD)/reports/floorplan_check.rpt: $(PART_BUILD)/6_placed.odb scripts/check_floorplan.tcl $(PART_LEVEL)/settings.tcl
+	@$(call check_floorplan,$<,$@.log)
+	@grep -E '^(PASS|FAIL)' $@.log > $@
+
+# The check must fail on a design with a turned macro, a pin on the wrong
+# edge and a cut chain, and name each of them
+$(PART_BUILD)/bad/floorplan_bad.odb: $(PART_BUILD)/6_placed.odb tests/cases/floorplan_bad/break.tcl
+	@mkdir -p $(dir $@)
+	@env $(PART_CHECK_ENV) GOOD_DB=$< BAD_DB=$@ CHAINS=$(PART_BUILD)/scan_chains.txt $(call layout,tests/cases/floorplan_bad/break.tcl,$(PART_BUILD)/bad/break.log)
+
+.PHONY: check-floorplan-part check-floorplan-bad eq-part
+check-floorplan-part: $(PART_BUILD)/reports/floorplan_check.rpt
+
+check-floorplan-bad: $(PART_BUILD)/bad/floorplan_bad.odb
+	@if ( $(call check_floorplan,$<,$(PART_BUILD)/bad/check.log) ) > /dev/null 2>&1; then \
+	  echo "floorplan check passed a bad design"; exit 1; fi
+	@grep -E '^FAIL' $(PART_BUILD)/bad/check.log
+	@for item in 'macro .*3.*u_macro: R90' 'pin sides' 'scan chain 2'; do \
+	  grep -Eq "^FAIL $$item" $(PART_BUILD)/bad/check.log || { echo "bad design: no failure for $$item"; exit 1; }; \
+	done
+	@echo "floorplan check failed on the bad design, as it must"
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ----------------------------------------------------------------------
+
+PART_EQ_LIBS := $(SLOW_CELL_LIBS) $(PART_MACRO_LIBS)
+
+$(PART_BUILD)/eq/placed/passed: $(PART_BUILD)/6_placed.odb tools/equivalence.sh tools/eq_netlist.py
+	@echo "mcr_part: equivalence of placed.v with the RTL"
+	@$(call equivalence,mcr_part,$(PART_BUILD)/eq/placed,$(PART_BUILD)/placed.v,$(PART_BUILD)/synth/stages,scan_out,$(PART_EQ_LIBS),$(PART_RTL))
+	@touch $@
+
+eq-part: $(PART_BUILD)/eq/placed/passed
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# Synthesis through placement, each stage failing on a constraint that
+# matches nothing; then the design gates, equivalence and the floorplan
+# check, with its bad case
+.PHONY: ci-part
+ci-part: place-part $(PART_BUILD)/reports/gates.rpt eq-part check-floorplan-part check-floorplan-bad
+
+$(PART_BUILD)/reports/gates.rpt: $(PART_BUILD)/6_placed.odb scripts/check_gates.tcl
+	@$(call part_stage,scripts/check_gates.tcl,$<,gates)
+	@grep -E '^(PASS|FAIL)' $(PART_BUILD)/logs/gates.log > $@

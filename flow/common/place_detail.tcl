@@ -27,6 +27,9 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 
 estimate_parasitics -placement
 source [file dirname [info script]]/report.tcl

@@ -6,13 +6,15 @@
 # Outline
 # ----------------------------------------------------------------------
 
-# The partition holds 16 queue macros (16 x 234.1 um2) and about 25,000
-# cells of 0.15 um2, which fill 15,000 um2 to 50%. With the spine of
-# 180 um and 10 um channels, the die of 2:1 gives W = 2H + 181, so
-# W x H = 15,000 gives 286 x 52.6 um. The sizes below are that outline on
-# the placement grid of 0.054 x 0.27 um (5,300 sites by 195 rows).
-set die_width      286.200
-set die_height      52.650
+# The outline is sized from the synthesized netlist for 50% utilisation
+# of the core, counting standard cells and macros. With PREFETCH_DEPTH 1
+# the netlist holds 4,040 um2 of cells and 16 queue macros of 234.1 um2,
+# 7,785 um2 in all, so the core must be 15,570 um2. The spine of 180 um
+# and the 10 um channels tie the die to W = 2H + 181, and the core lies
+# 0.432 um inside the die in x and 0.54 um in y. That gives 290.6 x
+# 54.8 um, here on the placement grid (5,382 sites by 203 rows).
+set die_width      290.628
+set die_height      54.810
 set core_margin_x    0.432
 set core_margin_y    0.540
 
@@ -32,7 +34,7 @@ set queue_pattern   {*u_queue*u_macro}
 # so that the read data pins lie towards the outer edge
 set queue_orient_even MX
 set queue_orient_odd  R180
-set queue_y          12.420
+set queue_y          13.410
 set macro_halo        1.080
 
 # ----------------------------------------------------------------------
@@ -49,6 +51,8 @@ set pin_pitch        0.288
 # ----------------------------------------------------------------------
 
 set tap_master      TAPCELL_ASAP7_75t_L
+set tie_high        TIEHIx1_ASAP7_75t_L/H
+set tie_low         TIELOx1_ASAP7_75t_L/L
 set tap_distance    25
 
 # ----------------------------------------------------------------------
@@ -64,7 +68,7 @@ set top_layer       M6
 # ----------------------------------------------------------------------
 
 set place_density   0.62
-set port_buffer     BUFx4_ASAP7_75t_L
+set port_buffer     BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Scan
