@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# checks.mk    Own simulation checks
+# ----------------------------------------------------------------------
+
+include tools/sim.mk
+
+CHECK_CASES := tests/cases
+
+.PHONY: checks check-latency check-xprop check-depth
+.PHONY: checks-fail check-latency-fails check-xprop-fails check-depth-fails
+
+checks: check-latency check-xprop check-depth checks-fail
+
+check-latency:
+	scripts/check_latency.sh
+
+check-xprop:
+	scripts/check_xprop.sh
+
+check-depth:
+	scripts/check_depth.sh
+
+# ----------------------------------------------------------------------
+# Each check on a bad input, passing only when the check fails
+# ----------------------------------------------------------------------
+
+# $(call expect_fail,NAME,COMMAND)
+expect_fail = status=0; $(2) || status=$$?; \
+  if [ $$status -eq 1 ]; then echo "$(1) PASS: the check failed as it must"; \
+  else echo "$(1) FAIL: the check gave exit $$status on a bad input, not 1"; exit 1; fi
+
+checks-fail: check-latency-fails check-xprop-fails check-depth-fails
+
+check-latency-fails:
+	@$(call expect_fail,$@ (limit_below_design),scripts/check_latency.sh -l $$(sed -n 's/^limit //p' $(CHECK_CASES)/latency/limit_below_design))
+
+check-xprop-fails:
+	@$(call expect_fail,$@ (no_copy_valid_reset),scripts/check_xprop.sh -f -c $(CHECK_CASES)/xprop/no_copy_valid_reset.sed)
+	@$(call expect_fail,$@ (gate_blocks_reset),scripts/check_xprop.sh -f -c $(CHECK_CASES)/xprop/gate_blocks_reset.sed)
+
+check-depth-fails:
+	@$(call expect_fail,$@ (read_waits_for_room),scripts/check_depth.sh -d 1 -c $(CHECK_CASES)/depth/read_waits_for_room.sed)
+	@$(call expect_fail,$@ (commits_one_more),scripts/check_depth.sh -d 3 -c $(CHECK_CASES)/depth/commits_one_more.sed)
