@@ -74,7 +74,7 @@ clk_trunk_north                293.5, 263.1 35.6 ps
 clk_trunk_centre               293.5, 146.8 69.9 ps
 clk_trunk_centre_west / east   291.5, 295.5 94.0 / 92.7 ps
 clk_trunk_west / east          145.3, 441.6 146.0 / 140.3 ps
-partition clk pins             0, 1, 2, 3   153.6, 147.8, 153.1, 147.8 ps
+partition clk pins             inner edges  153.6, 147.8, 153.1, 147.8 ps
 top tap root (6 delay stages)  293.5, 144.8 285.0 ps
 ============================== ============ ==========
 
@@ -86,10 +86,32 @@ is delayed to 285 ps so that its own tree (taken as 120 ps) ends near the
 partitions' 400 ps. The chain length is set by the script from the measured
 trunk.
 
-4 Not checked
+4 First tree below the tap
+==========================
+
+A first tree was built from the tap root, the spine gate's output and the
+ring_clk port, with the table macros taken off their net while it was built.
+Its figures are given in the table below.
+
+============================== =================== ========== =========
+Tree                           Sinks               Latency    Skew
+============================== =================== ========== =========
+tap root (ungated)             365                 172 ps     2.8 ps
+spine gate output              2,009               133-153 ps 20.3 ps
+ring_clk                       178                 225-259 ps 33.7 ps
+============================== =================== ========== =========
+
+The gated tree hangs below the gate, which is itself one of the tap's sinks,
+so the gated registers end about 180 ps after the ungated ones (the timer
+reports the clk registers 464 ps apart, the partitions' pins included). The
+gate must be fed from the delay chain, early enough that the gated tree ends
+with the ungated one. The run then stopped in detailed placement after hold
+repair (DPL-0033), which was not diagnosed.
+
+5 Not checked
 =============
 
-The clock tree below the tap, routing, hold and the shift mode were not run.
+Routing, hold at the fast corner and the shift mode were not run.
 Scan swap and stitching of the top's registers were not run. The trunk figure
 rests on estimated wires, not on extraction, and on the stand-in's clock pin
 load. Power grid drop was not analysed.

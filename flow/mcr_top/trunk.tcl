@@ -131,11 +131,15 @@ while {$chain_delay > 0 && $stage < 40} {
   incr stage
 }
 
-# Repairs and the tree builder leave the trunk as built
+# Repairs and the tree builder leave the trunk as built. The tap's own
+# net stays free, since the tree of the top's registers grows from it.
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]]} {
+  if {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_delay_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [out_net [$inst getName]]]
+  }
+  if {[string match clk_tap_root* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
   }
 }
 set_dont_touch [get_nets clk]
