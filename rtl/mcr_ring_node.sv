@@ -4,7 +4,9 @@
 
 module mcr_ring_node
   import mcr_pkg::*;
-(
+#(
+  parameter bit REFUSALS = 1'b0
+) (
   input  logic                   ring_clk,
   input  logic                   ring_rst_n,
   input  logic                   in_valid,
@@ -29,6 +31,7 @@ module mcr_ring_node
   output logic [RING_ADDR_W-1:0] reg_addr,
   output logic [RING_DATA_W-1:0] reg_wdata,
   input  logic                   reg_done,
+  input  logic                   reg_error,
   input  logic [RING_DATA_W-1:0] reg_rdata
 );
 
@@ -78,6 +81,7 @@ module mcr_ring_node
   logic                   owned;
   logic                   answer;
   logic                   answer_error;
+  logic                   core_refused;
 
   assign owned = in_valid && !in_done && (in_hop == '0);
 
@@ -92,7 +96,7 @@ module mcr_ring_node
       end
       RING_PENDING: begin
         answer       = !core_alive_ring || ack_ring;
-        answer_error = !core_alive_ring;
+        answer_error = !core_alive_ring || core_refused;
       end
       default: ;
     endcase
@@ -218,6 +222,18 @@ module mcr_ring_node
       core_rdata <= '0;
     else if (core_busy && reg_done)
       core_rdata <= reg_rdata;
+  end
+
+  // Refused accesses, for register blocks that can turn a write down
+  if (REFUSALS) begin : g_refusals
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        core_refused <= 1'b0;
+      else if (core_busy && reg_done)
+        core_refused <= reg_error;
+    end
+  end else begin : g_no_refusals
+    assign core_refused = 1'b0;
   end
 
 endmodule

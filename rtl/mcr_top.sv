@@ -272,6 +272,7 @@ module mcr_top
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
     .reg_done    (reg_done),
+    .reg_error   (1'b0),
     .reg_rdata   (reg_rdata)
   );
 
