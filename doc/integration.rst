@@ -10,7 +10,7 @@ Sambar-MCR integration notes
 1 Block
 =======
 
-Sambar-MCR is delivered as one hard block of about 586 x 293 um, built from
+Sambar-MCR is delivered as one hard block of about 596 x 298 um, built from
 the top level ``mcr_top`` and four instances of the hardened partition
 ``mcr_part``. The fabric element places three of them, each feeding 64 output
 links. The block is delivered in two revisions with the same outline, pins and

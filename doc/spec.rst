@@ -430,15 +430,31 @@ placement.
 The die is a rectangle of about 2:1. Partitions 0 and 1 sit north, west and
 east, and partitions 2 and 3 sit south, mirrored about the x axis. The spine
 lies between the two rows. Each partition is held at 50% utilisation
-(standard cells and macros over the core area) at RTL freeze. The first
-outline, derived from the estimates, is given in the table below.
+(standard cells and macros over the core area) with the netlist at RTL
+freeze. The outline follows from that area and from the sizes across the die,
+as the table below shows. The first column is the plan's outline, from the
+estimates, and the second the outline sized from the synthesized netlist at
+PREFETCH_DEPTH 1.
+
+====================================== ==================== ====================
+Quantity                               Estimates            Netlist
+====================================== ==================== ====================
+standard cells a partition             25,000 x 0.15 um2    4,040 um2
+                                       = 3,750 um2
+queue macros a partition               16 x 234.1 um2       3,746 um2
+                                       = 3,746 um2
+partition core at 50%                  15,000 um2           15,570 um2
+partition die, core 0.43 um inside     285.9 x 52.5 um      290.6 x 54.8 um
+in x and 0.54 um in y
+top die                                about 587 x 293 um   about 596 x 298 um
+====================================== ==================== ====================
+
+The sizes across the die are given in the table below. They hold for both
+columns.
 
 ====================================== =================================================
 Quantity                               Value
 ====================================== =================================================
-queue macros a partition               16 x 8.36 x 28.0 = 3,746 um2
-standard cells a partition             25,000 x 0.15 um2 = 3,750 um2
-partition area at 50%                  (3,746 + 3,750) / 0.5 = 15,000 um2
 spine height S                         180 um (upright 166.6 um table macros)
 port buffer strip, north and south     4 um each
 channel between partitions             10 um (limit 12)
@@ -446,27 +462,28 @@ clearance at the west and east ends    about 2 um each
 die height                             2H + 180 + 2 x 4 = 2H + 188
 die width                              2W + 10 + 2 x 2 = 2W + 14
 2:1 outline                            2W + 14 = 2 (2H + 188), so W = 2H + 181
-partition W x H                        W x H = 15,000 gives 285.9 x 52.5 um
-partition on the placement grid        286.2 x 52.65 um
-die                                    about 587 x 293 um
 ====================================== =================================================
 
+The partition's W and H solve W = 2H + 181 with its core area, and are then
+set on the placement grid of 0.054 x 0.27 um. The top places the partitions
+on a 0.432 um grid, which keeps their M5 pins on the top's tracks, so its
+channel and margins come out a little above the values in the table.
+
 A trial synthesis, before scan, gave 27,859 cells a partition at a
-PREFETCH_DEPTH of 1, 29,938 at 2 and 31,608 at 3. Depth 1 comes nearest the estimate and is the
-built depth. Its count is 11% above the estimate, so the outline is derived
-again from the frozen netlist's cell area, with the same equations, before it
-is frozen.
+PREFETCH_DEPTH of 1, 29,938 at 2 and 31,608 at 3. Depth 1 comes nearest the
+estimate and is the built depth. Its count is 11% above the estimate, but its
+mean cell is smaller than assumed, so the core grew by only 4%.
 
 The failover revision keeps the outline. Its logic is about 8% of the whole
-block, about 2,240 cells a partition if all of it falls there. On the first
-outline that brings a partition to (3,746 + 27,240 x 0.15) / 15,000 = 52%
-against the limit of 55%. A trial synthesis of the failover logic checks the
-figure on the frozen outline before it is frozen.
+block, about 2,240 cells a partition if all of it falls there, or about
+325 um2 at the netlist's mean cell of 0.145 um2. That brings a partition to
+(7,786 + 325) / 15,570 = 52% against the limit of 55%. A trial synthesis of
+the failover logic checks the figure before the outline is frozen.
 
 8.2 Partition
 -------------
 
-A partition is built as 16 link slices of 286 / 16 = 17.9 um, in link order
+A partition is built as 16 link slices of 289.8 / 16 = 18.1 um, in link order
 from west to east. A slice holds its queue macro in the middle row, its
 enqueue logic on the inner side and its dequeue logic and copy output on the
 outer side, so every link's data flows straight across the partition. The
@@ -489,7 +506,7 @@ scan_en, test_mode                   2       inner edge, west of the centre
 ==================================== ======= ==============================================
 
 The copy pins are set at a pitch of 0.288 um (six M5 tracks), so the 59 pins
-of a link span 16.7 um of its 17.9 um slice, and the 944 pins fill the outer
+of a link span 16.7 um of its 18.1 um slice, and the 944 pins fill the outer
 edge with room to spare.
 
 8.3 Spine
@@ -519,11 +536,17 @@ The ``clk`` port lies on the north edge at the die's centre line. A buffered
 trunk on M6 and M7 runs south along the centre line to the spine centre and
 splits into an H, with one buffer west and one east at the x of the
 partitions' clock pins, each driving the north and the south partition's
-``clk`` pin at the centre of its inner edge. Every partition pin is then the same distance from the port: 146
-um down to the spine centre, 148 um east or west and 90 um north or south, 385
-um in all. The top's own registers hang on a tap at the spine centre whose
-root is delayed by buffers to meet the partitions' mean arrival. The queue macros' clock pins are taken about 40 ps early,
-to meet the macros' 50 ps hold with few buffers.
+``clk`` pin at the centre of its inner edge. Every partition pin is then the
+same distance from the port, about 150 um down to the spine centre, 150 um
+east or west and 90 um north or south, or about 390 um in all. The top's own
+registers hang on a tap at the spine centre whose root is delayed by buffers
+to meet the partitions' mean arrival. The queue macros' clock pins are taken
+about 40 ps early, to meet the macros' 50 ps hold with few buffers.
+
+The first placement of the top, with estimated wires and a stand-in of the
+first partition outline, put the partition pins at 148 to 154 ps at the slow
+corner (the run record of the top's placement and clock trunk). That is an
+estimate, and the budget below keeps the planned 200 ps.
 
 The insertion budget at the slow corner is given in the table below. The
 trunk figure is measured at the top's placement, and the partition's share is
@@ -541,6 +564,11 @@ skew, flat                          100 ps
 
 Skew and insertion are measured flat, across every register of the top and
 all four partitions, by the flat timing script.
+
+The top times a partition through its Liberty view and derates those arcs by
+5% again. A partition must therefore meet its copy output budget with about
+25 ps in hand, or the 60 ps between its budget and the top's port is not
+enough for the port buffer.
 
 10 Timing budget
 ================
