@@ -209,7 +209,7 @@ Field   Bits   Use
 ======= ====== ==============================================
 valid   1      frame present, one ``ring_clk`` cycle
 write   1      1 for a write
-hop     3      node number, lowered by one at each node passed
+hop     3      node number, lowered by one at every node
 addr    16     register address within the node
 data    32     write data, or read data in the answer
 done    1      set by the node that answered
@@ -219,7 +219,9 @@ error   1      set when that node answered with an error
 The frame enters and leaves on the west edge and passes the top node (hop 0)
 and then ``u_part0`` to ``u_part3`` (hops 1 to 4). A node owns the frame when
 its hop field is 0 and done is clear. Addressing by hop count means that the
-four partitions, built from one netlist, need no identity pins. A node that
+four partitions, built from one netlist, need no identity pins. Every node
+lowers the hop count as it sends the frame on, the owner too, so the field
+counts the same way whether or not the frame has been answered. A node that
 passes a frame adds one ``ring_clk`` cycle.
 
 4.2 Crossing to the core clock
