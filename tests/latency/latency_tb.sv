@@ -65,14 +65,19 @@ module latency_tb;
     end
   endtask
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_part_probe
-    for (genvar link = 0; link < PART_LINKS; link++) begin : g_link_probe
-      always @(posedge dut.g_part[part].u_part.g_link[link].u_slice.u_queue.u_macro.wclk) begin
-        if (dut.g_part[part].u_part.g_link[link].u_slice.u_queue.u_macro.wen_in === 1'b1)
-          note_write(PART_LINKS * part + link);
-      end
-    end
+  // One probe block a partition; the instances have their own names
+`define WRITE_PROBE(part) \
+  for (genvar link = 0; link < PART_LINKS; link++) begin : g_link_probe``part \
+    always @(posedge dut.u_part``part.g_link[link].u_slice.u_queue.u_macro.wclk) begin \
+      if (dut.u_part``part.g_link[link].u_slice.u_queue.u_macro.wen_in === 1'b1) \
+        note_write(PART_LINKS * part + link); \
+    end \
   end
+
+  `WRITE_PROBE(0)
+  `WRITE_PROBE(1)
+  `WRITE_PROBE(2)
+  `WRITE_PROBE(3)
 
   // ====================================================================
   // Stimulus

@@ -89,29 +89,34 @@ module xprop_tb;
       spine_reset_through = 1'b1;
   end
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_part_probe
-    for (genvar link = 0; link < PART_LINKS; link++) begin : g_link_probe
-      always @(posedge clk) begin
-        if (dut.g_part[part].u_part.g_link[link].u_slice.slice_rst_n === 1'b0
-            && dut.g_part[part].u_part.g_link[link].u_slice.u_clock_gate.u_icg.enable_latched === 1'b1)
-          reset_through[PART_LINKS * part + link] = 1'b1;
-      end
-
-      always @(check_slices) begin
-        for (int c = 0; c < CLASSES; c++) begin
-          if ($isunknown(dut.g_part[part].u_part.g_link[link].u_slice.occupancy[c])
-              || $isunknown(dut.g_part[part].u_part.g_link[link].u_slice.readable[c])
-              || $isunknown(dut.g_part[part].u_part.g_link[link].u_slice.write_pointer[c])
-              || $isunknown(dut.g_part[part].u_part.g_link[link].u_slice.read_pointer[c])) begin
-            if (slice_unknowns < 10)
-              $display("ERROR: link %0d class %0d pointers or counts unknown after reset",
-                       PART_LINKS * part + link, c);
-            slice_unknowns++;
-          end
-        end
-      end
-    end
+  // One probe block a partition; the instances have their own names
+`define SLICE_PROBE(part) \
+  for (genvar link = 0; link < PART_LINKS; link++) begin : g_link_probe``part \
+    always @(posedge clk) begin \
+      if (dut.u_part``part.g_link[link].u_slice.slice_rst_n === 1'b0 \
+          && dut.u_part``part.g_link[link].u_slice.u_clock_gate.u_icg.enable_latched === 1'b1) \
+        reset_through[PART_LINKS * part + link] = 1'b1; \
+    end \
+ \
+    always @(check_slices) begin \
+      for (int c = 0; c < CLASSES; c++) begin \
+        if ($isunknown(dut.u_part``part.g_link[link].u_slice.occupancy[c]) \
+            || $isunknown(dut.u_part``part.g_link[link].u_slice.readable[c]) \
+            || $isunknown(dut.u_part``part.g_link[link].u_slice.write_pointer[c]) \
+            || $isunknown(dut.u_part``part.g_link[link].u_slice.read_pointer[c])) begin \
+          if (slice_unknowns < 10) \
+            $display("ERROR: link %0d class %0d pointers or counts unknown after reset", \
+                     PART_LINKS * part + link, c); \
+          slice_unknowns++; \
+        end \
+      end \
+    end \
   end
+
+  `SLICE_PROBE(0)
+  `SLICE_PROBE(1)
+  `SLICE_PROBE(2)
+  `SLICE_PROBE(3)
 
   task automatic check_gates();
     if (!spine_reset_through) begin
