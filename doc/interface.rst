@@ -156,7 +156,9 @@ The full bits that a judgement uses show every copy issued at least six cycles
 earlier, and none of those issued one to five cycles earlier. A region can
 therefore hold up to its threshold plus five copies. Thresholds are clamped to
 1 to 10, so a region never holds more than 15 of its 16 entries, and no
-lossless copy is ever lost. A lossy copy is lost only by a counted drop, or by
+lossless copy is ever lost. In the failover revision the judgement sees a
+copy one cycle later, so a region holds up to its threshold plus six, and
+never more than 16. A lossy copy is lost only by a counted drop, or by
 a double-bit error (section 6.3).
 
 6 Copy outputs
@@ -286,13 +288,23 @@ Offset   Name       Access Function
                            bit 0, backup link in bits 7:4; reads 0 in the base
                            revision
 0x9      REDIRECTS  rw     reserved for the failover revision: redirected
-                           copies, 16 bits; reads 0 in the base revision
+                           copies, 16 bits, saturating; reads 0 in the base
+                           revision
 ======== ========== ====== ====================================================
 
 The partition's revision register is at address 0x0100 and reads 0x4D50_0001.
 
 A threshold field that is written with a value below 1 is stored as 1, and one
 above 10 is stored as 10. Reads return the stored value.
+
+In the failover revision a link whose down flag is set reports its backup's
+full bits, and its copies are written into the backup's queue, once where the
+cell named both links. Each such copy counts in the down link's REDIRECTS
+counter, also when the backup was named too. Drops stay counted at the link
+that the cell named. A FAILOVER write that would make a link its own backup,
+name a down link as a backup, or set the down flag of a link that a down link
+uses as its backup is answered with ``error`` at 1 and not applied. The
+partition's revision register then reads 0x4D50_0002.
 
 7.4 Access latency
 ------------------
@@ -321,9 +333,11 @@ reset, and until it leaves reset, the following holds.
   already written the table: the group then holds either the old bitmap or the
   new one, wholly, and software must read or rewrite it.
 * The ring domain keeps running and passes other frames.
-* An access that reaches a node in the first four ``ring_clk`` cycles after
-  ``rst_n`` rises may still be answered with ``error`` at 1, and is then not
-  performed.
+* An access that reaches a node less than four ``ring_clk`` cycles plus
+  eight ``clk`` cycles after ``rst_n`` rises may still be answered with
+  ``error`` at 1, and is then not performed.
+* A staged half 0 of a table write is discarded, so software writes both
+  halves again.
 
 ``ing0_ready`` and ``ing1_ready`` rise at most 10 ``clk`` cycles after
 ``rst_n`` rises. A descriptor presented in the first cycle after the reset
