@@ -55,6 +55,7 @@ export TECH_LEF CELL_LEFS DONT_USE_CELLS
 STAMP := flow/common/stamp.sh
 
 include tools/tools.mk
+-include tools/sim.mk
 include flow/mcr_part.mk
 -include flow/mcr_top.mk
 

@@ -161,3 +161,17 @@ ci-part: place-part $(PART_BUILD)/reports/gates.rpt eq-part check-floorplan-part
 $(PART_BUILD)/reports/gates.rpt: $(PART_BUILD)/6_placed.odb scripts/check_gates.tcl
 	@$(call part_stage,scripts/check_gates.tcl,$<,gates)
 	@grep -E '^(PASS|FAIL)' $(PART_BUILD)/logs/gates.log > $@
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+$(PART_BUILD)/stamps/cts: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/cts.tcl
+
+$(PART_BUILD)/7_cts.odb: $(PART_BUILD)/stamps/cts $(PART_BUILD)/6_placed.odb
+	@$(call part_stage,flow/common/cts.tcl,$(PART_BUILD)/6_placed.odb,7_cts)
+	@cat $(PART_BUILD)/reports/cts.insertion.rpt
+
+.PHONY: cts-part
+cts-part: $(PART_BUILD)/7_cts.odb

@@ -26,3 +26,44 @@ proc report_stage {prefix} {
   close $channel
   puts $summary
 }
+
+# Insertion delay from the clock port to the register and macro clock
+# pins at the slow corner, the mean of early and late arrival
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+proc report_insertion {file_name} {
+  set channel [open $file_name w]
+  puts $channel [format "%-10s %-9s %6s %8s %8s %8s %8s" clock sinks count min mean max spread]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set groups [dict create registers {} macros {}]
+    set pins [all_registers -clock $name -clock_pins]
+    foreach macro [get_cells -filter "is_macro == true" *] {
+      foreach pin [get_pins -of_objects $macro -filter "is_clock == true"] {
+        lappend pins $pin
+      }
+    }
+    foreach pin $pins {
+      set time [clock_arrival $pin $name]
+      if {$time eq ""} continue
+      set kind [expr {[get_property [get_cells -of_objects $pin] is_macro] ? "macros" : "registers"}]
+      dict lappend groups $kind $time
+    }
+    dict for {kind times} $groups {
+      if {[llength $times] == 0} continue
+      set low  [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $channel [format "%-10s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $name $kind [llength $times] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $channel
+}
