@@ -45,16 +45,11 @@ proc report_insertion {file_name} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set groups [dict create registers {} macros {}]
-    set pins [all_registers -clock $name -clock_pins]
-    foreach macro [get_cells -filter "is_macro == true" *] {
-      foreach pin [get_pins -of_objects $macro -filter "is_clock == true"] {
-        lappend pins $pin
-      }
-    }
-    foreach pin $pins {
+    foreach pin [all_registers -clock $name -clock_pins] {
       set time [clock_arrival $pin $name]
       if {$time eq ""} continue
-      set kind [expr {[get_property [get_cells -of_objects $pin] is_macro] ? "macros" : "registers"}]
+      set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+      set kind [expr {[$master isBlock] ? "macros" : "registers"}]
       dict lappend groups $kind $time
     }
     dict for {kind times} $groups {

@@ -90,10 +90,10 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew    30
 set insertion_max   250
 set macro_clock_pins {wclk rclk}
-
-# Two buffers from the slice's clock gate to its macro's clock pins, some
-# 40 ps ahead of the registers of the slice
-set macro_clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set macro_clock_buffer       BUFx12f_ASAP7_75t_L
+set macro_clock_buffer_delay 20
+set macro_clock_lead         40
+set macro_clock_wire_delay   1.0
 
 # ----------------------------------------------------------------------
 # Timing repair
