@@ -58,6 +58,7 @@ include tools/tools.mk
 -include tools/sim.mk
 include flow/mcr_part.mk
 -include flow/mcr_top.mk
+-include eco/failover.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
