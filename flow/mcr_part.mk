@@ -20,7 +20,8 @@ PART_SYNTH_LIBS := $(call cell_libs,LVT,SS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS
 part_env = DESIGN=mcr_part BUILD_DIR=$(PART_BUILD) LEVEL_DIR=$(PART_LEVEL) \
            MACRO_LEFS="$(PART_MACRO_LEFS)" SDC_FILE=$(PART_SDC) \
            SLOW_LIBS="$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS)" \
-           FAST_LIBS="$(FAST_CELL_LIBS) $(PART_MACRO_LIBS)"
+           FAST_LIBS="$(FAST_CELL_LIBS) $(PART_MACRO_LIBS)" \
+           TYPICAL_LIBS="$(TYP_CELL_LIBS) $(PART_MACRO_LIBS)"
 
 PART_COMMON := flow/common/read.tcl flow/common/report.tcl $(PART_LEVEL)/settings.tcl $(PART_SDC) tools/tools.mk
 
@@ -175,3 +176,61 @@ $(PART_BUILD)/7_cts.odb: $(PART_BUILD)/stamps/cts $(PART_BUILD)/6_placed.odb
 
 .PHONY: cts-part
 cts-part: $(PART_BUILD)/7_cts.odb
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+$(PART_BUILD)/stamps/route: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/route.tcl
+
+$(PART_BUILD)/9_route.odb: $(PART_BUILD)/stamps/route $(PART_BUILD)/7_cts.odb
+	@$(call part_stage,flow/common/route.tcl,$(PART_BUILD)/7_cts.odb,9_route,CLOCK_TREE_BUILT=1)
+
+.PHONY: route-part
+route-part: $(PART_BUILD)/9_route.odb
+
+# ----------------------------------------------------------------------
+# Finish: extraction, views, GDS and picture
+# ----------------------------------------------------------------------
+
+PART_CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PART_BUILD)/stamps/finish: FORCE
+	@$(STAMP) $@ $(PART_COMMON) flow/common/finish.tcl
+
+$(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/finish $(PART_BUILD)/9_route.odb
+	@$(call part_stage,flow/common/finish.tcl,$(PART_BUILD)/9_route.odb,10_finish,CLOCK_TREE_BUILT=1)
+	@cat $(PART_BUILD)/reports/final.summary.rpt | head -4
+
+# The queue macro has no layout in the kit; its cell stays empty in the GDS
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb flow/common/gds.sh
+	@echo "mcr_part: GDS"
+	@FLOW_HOME=$(FLOW_HOME) flow/common/gds.sh mcr_part $(PART_BUILD)/final.def $@ \
+	  "$(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS)" "$(PART_CELL_GDS)" 'fakeregfile.*' > $(PART_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(PART_BUILD)/logs/gds.log; exit 1; }
+
+$(PART_BUILD)/final.png: $(PART_BUILD)/final.odb flow/common/picture.tcl
+	@$(call picture,$(PART_BUILD)/final.def,$@,$(PART_MACRO_LEFS))
+
+.PHONY: finish-part
+finish-part: $(PART_BUILD)/final.gds $(PART_BUILD)/final.png
+
+# ----------------------------------------------------------------------
+# Abstract: LEF, and Liberty for each corner in a session of its own
+# ----------------------------------------------------------------------
+
+# The views are timed without the driving cells of the SDC, which name
+# the slow library and would count into every arc of the model
+$(PART_BUILD)/abstract/mcr_part_views.sdc: $(PART_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v 'set_driving_cell' $< > $@
+
+$(PART_BUILD)/abstract/mcr_part_%.lib: $(PART_BUILD)/final.odb $(PART_BUILD)/abstract/mcr_part_views.sdc flow/common/abstract.tcl
+	@$(call part_stage,flow/common/abstract.tcl,$(PART_BUILD)/final.odb,abstract_$*,CLOCK_TREE_BUILT=1 CORNERS=$* \
+	  SDC_FILE=$(PART_BUILD)/abstract/mcr_part_views.sdc $(if $(filter slow,$*),WRITE_LEF=1))
+
+$(PART_BUILD)/abstract/mcr_part.lef: $(PART_BUILD)/abstract/mcr_part_slow.lib
+
+.PHONY: abstract-part
+abstract-part: $(foreach corner,slow typical fast,$(PART_BUILD)/abstract/mcr_part_$(corner).lib) $(PART_BUILD)/abstract/mcr_part.lef

@@ -23,12 +23,18 @@ foreach lef $::env(MACRO_LEFS) {
 # Timing views
 # ----------------------------------------------------------------------
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
+# Stages time the slow and the fast corner together. A view of one
+# corner is written in a session of its own (CORNERS), since a second
+# corner loaded beside it leaks into its clock to output times.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
 }
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # ----------------------------------------------------------------------

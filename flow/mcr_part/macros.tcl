@@ -7,6 +7,7 @@ set core   [$block getCoreArea]
 set dbu    [$block getDbUnitsPerMicron]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set slice_pitch [expr {($die_width - 2 * $core_margin_x) / $slices}]
+set macro_width [expr {double([[[ord::get_db] findMaster $queue_master] getWidth]) / $dbu}]
 
 # Slice order follows the link number in the instance name
 set queues {}
@@ -28,7 +29,7 @@ foreach entry [lsort -integer -index 0 $queues] {
   set pair_centre [expr {$core_x + (2 * ($link / 2) + 1) * $slice_pitch}]
   set pair_centre [expr {round($pair_centre / 0.054) * 0.054}]
   if {$link % 2 == 0} {
-    set x [expr {$pair_centre - 155 * 0.054}]
+    set x [expr {$pair_centre - $macro_width - $pair_gap}]
     set orient $queue_orient_even
   } else {
     set x $pair_centre

@@ -35,6 +35,10 @@ set queue_pattern   {*u_queue*u_macro}
 set queue_orient_even MX
 set queue_orient_odd  R180
 set queue_y          13.410
+
+# The two macros of a pair stand 0.108 um apart, since their M1 to M3
+# obstructions may not abut closer than the metal spacing
+set pair_gap          0.108
 set macro_halo        1.080
 
 # ----------------------------------------------------------------------
@@ -59,9 +63,11 @@ set tap_distance    25
 # Routing
 # ----------------------------------------------------------------------
 
-set signal_layers   M2-M6
-set clock_layers    M4-M6
-set top_layer       M6
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set top_layer        M6
+set route_adjustment 0.25
+set fill_cells       {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------
 # Placement
