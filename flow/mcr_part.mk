@@ -234,3 +234,9 @@ $(PART_BUILD)/abstract/mcr_part.lef: $(PART_BUILD)/abstract/mcr_part_slow.lib
 
 .PHONY: abstract-part
 abstract-part: $(foreach corner,slow typical fast,$(PART_BUILD)/abstract/mcr_part_$(corner).lib) $(PART_BUILD)/abstract/mcr_part.lef
+
+$(PART_BUILD)/reports/floorplan_check_final.rpt: $(PART_BUILD)/final.odb scripts/check_floorplan.tcl $(PART_LEVEL)/settings.tcl
+	@$(call check_floorplan,$<,$@.log)
+	@grep -E '^(PASS|FAIL)' $@.log > $@
+
+finish-part: $(PART_BUILD)/reports/floorplan_check_final.rpt

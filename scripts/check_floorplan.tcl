@@ -247,13 +247,14 @@ foreach inst $cells {
 verdict "scan flops" [expr {$plain_flops == 0 && [dict size $scan_flops] > 0}] \
   "[dict size $scan_flops] scan flops, $plain_flops plain flops with a scan twin left"
 
-# Loads of a net, through the buffers that repair puts on long wires
+# Loads of a net, through the buffers and inverter pairs that repair
+# puts on long wires
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[loads $out]
