@@ -39,11 +39,12 @@ $(PART_BUILD)/stamps/synth: FORCE
 	@STAMP_TEXT="$(PART_SYNTH_LIBS) $(SYNTH_DONT_USE)" $(STAMP) $@ $(PART_RTL) tools/synth.tcl $(PART_SDC) tools/tools.mk
 
 $(PART_BUILD)/synth/mcr_part.v: $(PART_BUILD)/stamps/synth
-	rm -rf $(PART_BUILD)/synth && mkdir -p $(PART_BUILD)/synth
-	env DESIGN=mcr_part SYNTH_DIR=$(PART_BUILD)/synth RTL_FILES="$(PART_RTL)" \
+	@echo "mcr_part: synthesis"
+	@rm -rf $(PART_BUILD)/synth && mkdir -p $(PART_BUILD)/synth
+	@env DESIGN=mcr_part SYNTH_DIR=$(PART_BUILD)/synth RTL_FILES="$(PART_RTL)" \
 	  SYNTH_LIB_FILES="$(PART_SYNTH_LIBS)" SYNTH_SDC=$(PART_SDC) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	  $(call synthesize,$(PART_BUILD)/synth/synth.log)
-	grep -E 'FLOW-040|FLOW-042' $(PART_BUILD)/synth/synth.log || true
+	@grep -E 'FLOW-040|FLOW-042' $(PART_BUILD)/synth/synth.log || true
 
 # ----------------------------------------------------------------------
 # Floorplan, scan swap and power grid

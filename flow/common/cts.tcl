@@ -11,10 +11,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # The tree builder would give the macros a tree of their own, balanced
-# apart from the registers. Their clock pins are taken off and hung back
-# on their own slice's branch after the tree is built, through a buffer
-# on the branch's level that clocks them about 40 ps ahead of the
-# registers, as their 50 ps hold asks.
+# apart from the registers. Their clock pins are taken off before the
+# tree is built and get a gate of their own after it, which clocks them
+# ahead of the registers, as their 50 ps hold asks.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -40,72 +39,42 @@ puts "clock tree: [llength $macro_clocks] macro clock pins held off the tree"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 source [file dirname [info script]]/report.tcl
-estimate_parasitics -placement
-set register_times {}
-foreach pin [all_registers -clock $core_clock_port -clock_pins] {
-  set time [clock_arrival $pin $core_clock_port]
-  if {$time ne ""} {
-    lappend register_times $time
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-set macro_target [expr {$register_mean - $macro_clock_lead - $macro_clock_buffer_delay}]
-puts [format "clock tree: registers at %.1f ps, macro buffers driven from about %.1f ps" $register_mean $macro_target]
 
-# Clock nets of a gated branch, with the arrival at each driver
-proc branch_nets {net} {
-  global core_clock_port
-  set found {}
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [sta::db_to_sta_pin $iterm]
-        lappend found [list $net [clock_arrival $driver $core_clock_port] $iterm]
-      } elseif {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend queue $out
-        }
-      }
-    }
-  }
-  return $found
-}
-
+# Each macro gets its own copy of its slice's clock gate, fed from the
+# trunk net of the slice's gate and placed beside the macro, so that the
+# macro's clock leaves the trunk ahead of the branch to the registers
+set dbu [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster $macro_gate_master]
+set index 0
 foreach entry $macro_clocks {
   lassign $entry inst net pins
-  set best $net
-  set best_driver ""
-  set best_gap 1e9
-  set pin_box [[lindex $pins 0] getBBox]
-  foreach candidate [branch_nets $net] {
-    lassign $candidate branch time driver
-    if {$time eq ""} continue
-    set driver_box [$driver getBBox]
-    set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
-    set gap [expr {abs($time + $macro_clock_wire_delay * $distance - $macro_target)}]
-    if {$gap < $best_gap} {
-      set best $branch
-      set best_driver $driver
-      set best_gap $gap
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set gate [$iterm getInst]
     }
   }
-  foreach iterm $pins {
-    $iterm connect $best
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "clock of [$inst getName] comes from no clock gate"
   }
 
-  # The buffer stands beside the branch's driver, so that the branch
-  # carries only a short stub and the buffer drives the wire to the macro
-  set box [$best_driver getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  set loads [lmap iterm $pins {get_pins "[$inst getName]/[[$iterm getMTerm] getName]"}]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -location $location \
-    -buffer_name macro_clock_ -net_name macro_clock_
+  set copy [odb::dbInst_create $block $gate_master "macro_gate_$index"]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set macro_net [odb::dbNet_create $block "macro_clock_$index"]
+  $macro_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $macro_net
+  foreach iterm $pins {
+    $iterm connect $macro_net
+  }
+  set box [[lindex $pins 0] getBBox]
+  $copy setLocation [$box xMin] [$box yMin]
+  $copy setPlacementStatus PLACED
+  incr index
 }
+global_connect
+detailed_placement
 
 estimate_parasitics -placement
 report_insertion $build_dir/reports/cts.tree.rpt

@@ -96,10 +96,7 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_max_skew    30
 set insertion_max   250
 set macro_clock_pins {wclk rclk}
-set macro_clock_buffer       BUFx12f_ASAP7_75t_L
-set macro_clock_buffer_delay 20
-set macro_clock_lead         40
-set macro_clock_wire_delay   1.0
+set macro_gate_master ICGx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Timing repair
