@@ -26,7 +26,7 @@ Outline, core                  290.628 x 54.81 um, 15,569 um2
 Utilisation, netlist           50.0%
 Utilisation, placed            54.5% (limit 55%)
 Utilisation, routed            56.0%, over the 55% limit
-Setup WNS / TNS, placed        +94.4 ps / 0
+Setup WNS / TNS, placed        +90.7 ps / 0 (ideal clocks)
 Setup WNS / TNS, routed        +62.0 ps / 0
 Hold WNS, routed               +8.0 ps
 Insertion, registers           201.7 to 225.5 ps, spread 23.8 ps
@@ -60,15 +60,17 @@ The macros' clock pins are taken off before the tree is built, because the
 tree builder balances them apart from the registers. Hanging the two pins
 (25 fF each) straight back on the slice's ICGx1 gave a slew of 779 ps at
 the gate, so the whole gated branch came late and repair added 7,059 hold
-buffers. A BUFx12f beside the gate's branch gave the registers 18 to 24 ps
-of spread, with the macros 11 ps ahead. A copy of the slice's clock gate
+buffers. An ICGx4 in its place led the macros by 53 ps but spread the
+registers over 87 ps. A BUFx12f beside the gate's branch gave the registers
+24 ps of spread, with the macros 10 ps ahead. A copy of the slice's clock gate
 (ICGx4) beside each macro, fed from the same trunk net, is what the flow
 now does.
 
 ========================== ============ ============ ================ ============
 Macro clock                Reg. spread  Macro lead   Hold buffers CTS WNS after CTS
 ========================== ============ ============ ================ ============
-On the ICGx1, no buffer    87.4 ps      -41 ps       7,059            -182.6 ps
+On the ICGx1, no buffer    307.4 ps     not measured 7,059            -182.6 ps
+On an ICGx4, no buffer     87.4 ps      52.7 ps      1,853            +14.9 ps
 Buffer beside the gate     23.9 ps      9.9 ps       1,920            +29.6 ps
 Own clock gate per macro   18.0 ps      10.1 ps      1,523            +22.7 ps
 ========================== ============ ============ ================ ============
@@ -84,9 +86,9 @@ placement.
 ======
 
 * The routed partition is at 56.0% and fails the floorplan check's 55%
-  limit. Of its 2,138 hold buffers about a third pad scan links and a third
-  the macros' write inputs, whose 50 ps hold the macro lead of 8 ps, short
-  of the planned 40 ps, leaves to buffers.
+  limit. It holds 2,138 hold buffers. In the run before (2,490 of them),
+  754 padded scan links and 755 the macros' inputs, whose 50 ps hold the
+  short macro lead leaves to buffers.
 * The queue macros lead the registers by 8 ps, not the planned 40 ps.
 * The early sign-off run on the placed DEF passes lock, placement,
   exceptions and constrained, and fails sdc: the scan ports have delays in
