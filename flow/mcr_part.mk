@@ -91,7 +91,7 @@ $(PART_BUILD)/6_placed.odb: $(PART_BUILD)/stamps/detail $(PART_BUILD)/5_stitched
 	@$(call part_stage,flow/common/place_detail.tcl,$(PART_BUILD)/5_stitched.odb,6_placed)
 
 $(PART_BUILD)/placed.png: $(PART_BUILD)/6_placed.odb flow/common/picture.tcl
-	$(call picture,$(PART_BUILD)/placed.def,$@,$(PART_MACRO_LEFS))
+	@$(call picture,$(PART_BUILD)/placed.def,$@,$(PART_MACRO_LEFS))
 
 # ----------------------------------------------------------------------
 # Targets
