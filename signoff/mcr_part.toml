@@ -55,6 +55,12 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
 name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
@@ -62,6 +68,13 @@ input_ns  = [0.0, 4.0]
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports while shifting, at the scan clock
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
