@@ -156,9 +156,8 @@ The full bits that a judgement uses show every copy issued at least six cycles
 earlier, and none of those issued one to five cycles earlier. A region can
 therefore hold up to its threshold plus five copies. Thresholds are clamped to
 1 to 10, so a region never holds more than 15 of its 16 entries, and no
-lossless copy is ever lost. In the failover revision the judgement sees a
-copy one cycle later, so a region holds up to its threshold plus six, and
-never more than 16. A lossy copy is lost only by a counted drop, or by
+lossless copy is ever lost. The failover revision adds no stage, so the same
+figures hold there. A lossy copy is lost only by a counted drop, or by
 a double-bit error (section 6.3).
 
 6 Copy outputs

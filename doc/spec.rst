@@ -188,9 +188,11 @@ five cells issued in the blind cycles before it were admitted as well, so the
 peak occupancy is T + 5. A region has 16 entries, so T can be at most 11 in
 the base pipeline.
 
-The failover revision adds one stage to this loop (section 13). Its peak is
-T + 6, and T must then be at most 10. Thresholds are clamped in hardware to 1
-to 10 in both revisions, so the same software runs on both. The lower clamp of
+The plan allowed the failover revision one more stage in this loop, which
+would give T + 6 and a largest threshold of 10. The failover revision as built
+adds no stage (section 13), but thresholds are clamped in hardware to 1 to 10
+in both revisions, so the same software runs on both and one entry is left
+spare. The lower clamp of
 1 keeps a threshold of 0 from holding a lossless class for good. With the
 clamp, lossless regions never overflow, and lossy copies are dropped only at
 the merge.
@@ -433,7 +435,10 @@ The die is a rectangle of about 2:1. Partitions 0 and 1 sit north, west and
 east, and partitions 2 and 3 sit south, mirrored about the x axis. The spine
 lies between the two rows. Each partition is held at 50% utilisation
 (standard cells and macros over the core area) with the netlist at RTL
-freeze. The outline follows from that area and from the sizes across the die,
+freeze. This figure and the failover revision's limit of 55% are both counted
+on the synthesized netlist before scan, so that the two revisions are measured
+alike. The layout's own figure, after scan flops, repair buffers and the clock
+tree, is higher and is reported beside them. The outline follows from that area and from the sizes across the die,
 as the table below shows. The first column is the plan's outline, from the
 estimates, and the second the outline sized from the synthesized netlist at
 PREFETCH_DEPTH 1.
@@ -714,8 +719,8 @@ The rules are as follows.
 
 * A down link's copies are remapped at enqueue to its backup's queue. A cell
   that names both links writes one copy there, so the backup still receives
-  at most one copy a cycle and the headroom bound of section 3 holds with the
-  extra stage (T + 6 at most 16).
+  at most one copy a cycle and the headroom bound of section 3 holds
+  unchanged (T + 5 at most 15).
 * A down link's full bits report its backup's, through a mux ahead of the
   partition's status register.
 * A flag change reaches the status mux some cycles before the copies judged on
@@ -734,9 +739,13 @@ The rules are as follows.
 * A down link's drops are counted in its own counters, and each copy that the
   remap sends to the backup counts one in the down link's REDIRECTS.
 
-The extra stage takes the accept-to-write count to 8 cycles, within the limit
-of 9. The final partition must stay at or below 55% utilisation and meet every
-target of section 12.
+The status mux and the remap fit into the existing stages, so the
+accept-to-write count stays at 7 cycles. The delay between the status mux and
+the remap is five cycles (the partition's status register, the top's status
+and head status registers, the issue register and the partition's input
+register). The final partition must stay at or below 55% utilisation, counted
+as in section 9 on the synthesized netlist, and meet every target of
+section 12.
 
 13.1 Failover test plan
 -----------------------
@@ -751,9 +760,9 @@ redirect                    a down link's copies reach its backup, one copy wher
                             named, and REDIRECTS counts them
 status                      a down link's full bits follow its backup's
 flag toggle                 down flags set and cleared under full-rate class-0 traffic with the
-                            backup stalled, no region above its threshold plus 6
+                            backup stalled, no region above its threshold plus 5
 backup change               a down link's backup changed under full-rate class-0 traffic, no
-                            region above its threshold plus 6
+                            region above its threshold plus 5
 rejected writes             a backup that is down or the link itself, and a down flag on a
                             link that is a backup, each answered with the error flag and not
                             applied
