@@ -81,8 +81,8 @@ ring_out_done        out   1      ring_clk 1 when a node has answered the frame
 ring_out_error       out   1      ring_clk 1 when the node answered with an error
 scan_en              in    1               scan shift enable, 0 in functional mode
 test_mode            in    1               test mode, 0 in functional mode
-scan_in              in    41             scan chain inputs
-scan_out             out   41             scan chain outputs
+scan_in              in    41              scan chain inputs
+scan_out             out   41              scan chain outputs
 ==================== ===== ====== ======== ===========================================
 
 In functional mode ``scan_en`` and ``test_mode`` are held at 0 and the values
