@@ -90,6 +90,20 @@ load_ff = 4
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The partition is tested in the top's bench, which holds the table macros
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchroniser to bypass; the pin keeps its test interface equal to the top's"
+
 # ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
