@@ -140,8 +140,8 @@ module mcr_tb;
   initial begin
     wait (clocks_on);
     forever begin
-      #(clk_ns / 2.0) clk = 1'b1;
-      #(clk_ns - clk_ns / 2.0) clk = 1'b0;
+      #($rtoi(clk_ns * 500.0) / 1000.0) clk = 1'b1;
+      #(clk_ns - $rtoi(clk_ns * 500.0) / 1000.0) clk = 1'b0;
     end
   end
 
@@ -325,8 +325,10 @@ module mcr_tb;
         fail($sformatf("ing%0d_ready high during core reset", f));
       if (!core_in_reset && core_reset_rose >= 0 && !ready_seen[f]) begin
         if (ready[f] === 1'b1) ready_seen[f] = 1;
-        else if (cycle - core_reset_rose > READY_RISE)
+        else if (cycle - core_reset_rose > READY_RISE) begin
           fail($sformatf("ing%0d_ready still low %0d cycles after reset", f, cycle - core_reset_rose));
+          ready_seen[f] = 1;
+        end
       end
     end
 
@@ -520,7 +522,9 @@ module mcr_tb;
       if (rx_write !== write || rx_addr !== addr)
         fail($sformatf("ring frame came back as write %0b addr %04h, sent %0b %04h",
                        rx_write, rx_addr, write, addr));
-      if (rx_hop !== 3'(hop - 5))
+      // An answered frame may come back with its hop count spent at the
+      // owner or lowered at every node; the interface leaves this open.
+      if (rx_hop !== 3'(hop - 5) && !(rx_done === 1'b1 && rx_hop === 3'd0))
         fail($sformatf("ring frame hop %0d came back as %0d", hop, rx_hop));
     end
   endtask
@@ -665,8 +669,8 @@ module mcr_tb;
     repeat (2) @(posedge ring_clk);
     checking      = 1;
     ring_checking = 1;
-    core_reset_fell = 8;
-    ring_reset_fell = 2;
+    core_reset_fell = cycle + 8;
+    ring_reset_fell = ring_cycle + 2;
     repeat (core_reset_cycles()) @(posedge clk);
     repeat (4) @(posedge ring_clk);
     ring_reset_release();
@@ -706,9 +710,12 @@ module mcr_tb;
   // Stop traffic, open every link and wait until nothing more leaves
   task automatic drain(int limit = 6000);
     int waited = 0;
-    traffic_off();
+    longint opened;
     all_ready(0);
-    while (waited < limit && !(model.lossless_left() == 0 && cycle - last_xfer_cycle > 40)) begin
+    traffic_off();
+    opened = cycle;
+    while (waited < limit && !(model.lossless_left() == 0 && cycle - last_xfer_cycle > 40 &&
+                               cycle - opened > 40)) begin
       @(posedge clk);
       waited++;
     end
@@ -1270,6 +1277,43 @@ module mcr_tb;
     send_wait();
     drain();
     check_link_counters(22);
+
+    // A spell of scan shift, then both resets and normal work again.
+    // Outputs are not judged in test mode.
+    checking      = 0;
+    ring_checking = 0;
+    test_mode     = 1'b1;
+    scan_en       = 1'b1;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      scan_in = {rnd(), rnd()};
+      if (i == 100) begin
+        rst_n      = 1'b1;
+        ring_rst_n = 1'b1;
+      end
+      if (i == 200) scan_en = 1'b0;
+    end
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+    scan_in   = '0;
+    rst_n     = 1'b0;
+    ring_rst_n = 1'b0;
+    core_in_reset   = 1;
+    ring_in_reset   = 1;
+    model.core_reset();
+    for (int n = 0; n < LINKS; n++) prev_valid[n] = 0;
+    feed_pending[0] = 0;
+    feed_pending[1] = 0;
+    power_up();
+    check_group(40);
+    send(0, 40, 1);
+    send(1, 41, 2);
+    send_wait();
+    drain();
+    check_top_counters();
+    check_link_counters(4);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1576,7 +1620,7 @@ module mcr_tb;
 
   task automatic test_random();
     int groups[$];
-    int length = 6000;
+    int length = 12000;
     void'($value$plusargs("cycles=%d", length));
 
     for (int i = 0; i < 14; i++) begin
@@ -1605,12 +1649,16 @@ module mcr_tb;
         feed_on[f]     = 1;
       end
       for (int n = 0; n < LINKS; n++) begin
-        ready_mode[n]    = below(4);
-        ready_percent[n] = 10 + below(90);
-        if (ready_mode[n] == 1 && chance(60)) ready_mode[n] = 0;
+        ready_mode[n]    = below(3) == 0 ? 0 : 2 + below(2);
+        ready_percent[n] = 20 + below(81);
       end
       for (int t = 0; t < length / 4; t += 500) begin
-        wait_cycles(500);
+        int stalled = below(LINKS);
+        int mode    = ready_mode[stalled];
+        ready_mode[stalled] = 1;
+        wait_cycles(200 + below(200));
+        ready_mode[stalled] = mode;
+        wait_cycles(100);
         case (below(4))
           0: begin
             int link = below(LINKS);
@@ -1621,7 +1669,10 @@ module mcr_tb;
             int group = groups[below(groups.size())];
             if (group != 0 && group != 4095) program_group(group, random_bitmap());
           end
-          default: ring_check(below(PARTS + 1), A_PART_REVISION);
+          default: begin
+            int hop = below(PARTS + 1);
+            ring_check(hop, hop == 0 ? A_REVISION : A_PART_REVISION);
+          end
         endcase
       end
       if (phase == 1) begin

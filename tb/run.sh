@@ -8,12 +8,24 @@ cd "$(dirname "$0")/.."
 build=build/tb
 mkdir -p "$build"
 
+# Behavioural clock gate for the kit cell that the RTL instantiates; the
+# sign-off bench brings the kit's own model, so this one stays in build/
+cat > "$build/cells.v" <<'CELLS'
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latched;
+  always @(CLK or ENA or SE)
+    if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+CELLS
+
 # Sources, package first; RTL_DIR may name another copy of rtl/
 rtl=${RTL_DIR:-rtl}
 {
   echo "$rtl/mcr_pkg.sv"
   ls "$rtl"/*.sv | grep -v mcr_pkg.sv
   ls macros/*.v
+  if grep -lq ICGx1_ASAP7_75t_L "$rtl"/*.sv; then echo "$build/cells.v"; fi
   echo model/mcr_model.sv
   echo tb/mcr_tb.sv
 } > "$build/files.f"
@@ -31,7 +43,7 @@ while read -r args; do
   start=$(date +%s.%N)
   "$build/obj/mcr_tb" $args +period_ns=$period > "$build/$name.log" 2>&1 || true
   end=$(date +%s.%N)
-  last=$(tail -1 "$build/$name.log")
+  last=$(grep -v '^- ' "$build/$name.log" | tail -1)
   printf '%-40s %6.2f s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$last"
   [ "$last" = "BENCH PASS" ] || status=1
 done < "${1:-tb/tests}"
