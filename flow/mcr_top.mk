@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# mcr_top.mk    Top-level flow, RTL to placed trunk
+# mcr_top.mk    Top-level flow, RTL to finished layout
 # ----------------------------------------------------------------------
 
 TOP_BUILD := $(BUILD)/mcr_top
@@ -27,11 +27,26 @@ TOP_SYNTH_LIBS := $(call cell_libs,LVT,SS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_
 # Stage environment
 # ----------------------------------------------------------------------
 
-top_env = BUILD=$(TOP_BUILD) NETLIST=$(TOP_BUILD)/synth/mcr_top.v FLOW_HOME=$(FLOW_HOME) \
+top_env = BUILD=$(TOP_BUILD) NETLIST=$(TOP_BUILD)/synth/mcr_top.v FLOW_HOME=$(FLOW_HOME) LAYOUT_HOOK=$(TOP_HOOK) \
           PART_LEF=$(PART_LEF) PART_LIB_SLOW=$(PART_LIB_SLOW) PART_LIB_FAST=$(PART_LIB_FAST)
 
-TOP_COMMON := $(TOP_LEVEL)/settings.tcl $(TOP_LEVEL)/load.tcl $(TOP_SDC) tools/tools.mk \
+# The layout tool's own controls of the top, where it has them
+TOP_HOOK ?= $(wildcard tools/mcr_top_hooks.tcl)
+
+TOP_COMMON := $(TOP_LEVEL)/settings.tcl $(TOP_LEVEL)/load.tcl $(TOP_SDC) tools/tools.mk $(TOP_HOOK) \
               $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
+
+# The shared stage scripts take the level's files through these
+top_shared_env = DESIGN=mcr_top BUILD_DIR=$(TOP_BUILD) LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
+                 MACRO_LEFS="$(TOP_TABLE_LEF) $(PART_LEF)" \
+                 SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_SLOW)" \
+                 FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_FAST)"
+
+# $(call top_shared_stage,SCRIPT,INPUT_DB,NAME)
+top_shared_stage = echo "mcr_top: $(3)" && mkdir -p $(TOP_BUILD)/logs && \
+                   env $(top_env) $(top_shared_env) INPUT_DB=$(2) \
+                   $(call layout,$(1),$(TOP_BUILD)/logs/$(3).log) && \
+                   $(call log_gate,$(TOP_BUILD)/logs/$(3).log)
 
 # $(call top_stage,NAME)
 top_stage = echo "mcr_top: $(1)" && mkdir -p $(TOP_BUILD)/logs && \
@@ -65,10 +80,17 @@ $(TOP_BUILD)/stamps/floorplan: FORCE
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/stamps/floorplan $(TOP_BUILD)/synth/mcr_top.v
 	@$(call top_stage,floorplan)
 
+# Plain flops become scan flops once the floorplan stands
+$(TOP_BUILD)/stamps/scan_swap: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/common/read.tcl flow/common/scan_swap.tcl
+
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/scan_swap $(TOP_BUILD)/1_floorplan.odb
+	@$(call top_shared_stage,flow/common/scan_swap.tcl,$(TOP_BUILD)/1_floorplan.odb,scan_swap)
+
 $(TOP_BUILD)/stamps/pins: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/pins.tcl
 
-$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/stamps/pins $(TOP_BUILD)/1_floorplan.odb
+$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/stamps/pins $(TOP_BUILD)/2_scan.odb
 	@$(call top_stage,pins)
 
 $(TOP_BUILD)/stamps/pdn: FORCE
@@ -78,33 +100,94 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/stamps/pdn $(TOP_BUILD)/2_pins.odb
 	@$(call top_stage,pdn)
 
 # ----------------------------------------------------------------------
-# Placement and clock trunk
+# Placement, scan chains and clock trunk
 # ----------------------------------------------------------------------
+
+$(TOP_BUILD)/stamps/place_global: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/place_global.tcl
+
+$(TOP_BUILD)/4_global.odb: $(TOP_BUILD)/stamps/place_global $(TOP_BUILD)/3_pdn.odb
+	@$(call top_stage,place_global)
+
+# Chains are stitched by location after the first global placement
+$(TOP_BUILD)/stamps/stitch: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/common/read.tcl flow/common/scan_stitch.tcl
+
+$(TOP_BUILD)/5_stitched.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/4_global.odb
+	@$(call top_shared_stage,flow/common/scan_stitch.tcl,$(TOP_BUILD)/4_global.odb,stitch)
 
 $(TOP_BUILD)/stamps/place: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/place.tcl
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/3_pdn.odb
+$(TOP_BUILD)/6_placed.odb: $(TOP_BUILD)/stamps/place $(TOP_BUILD)/5_stitched.odb
 	@$(call top_stage,place)
 
 $(TOP_BUILD)/stamps/trunk: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/trunk.tcl
 
-$(TOP_BUILD)/5_trunk.odb: $(TOP_BUILD)/stamps/trunk $(TOP_BUILD)/4_place.odb
+$(TOP_BUILD)/7_trunk.odb: $(TOP_BUILD)/stamps/trunk $(TOP_BUILD)/6_placed.odb
 	@$(call top_stage,trunk)
 
-$(TOP_BUILD)/4_place.png: $(TOP_BUILD)/4_place.odb $(TOP_LEVEL)/picture.tcl
-	env $(top_env) STAGE=4_place QT_QPA_PLATFORM=offscreen \
+# ----------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------
+
+$(TOP_BUILD)/stamps/cts: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/cts.tcl
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/stamps/cts $(TOP_BUILD)/7_trunk.odb
+	@$(call top_stage,cts)
+
+$(TOP_BUILD)/stamps/global_route: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/global_route.tcl
+
+$(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/stamps/global_route $(TOP_BUILD)/8_cts.odb
+	@$(call top_stage,global_route)
+
+$(TOP_BUILD)/stamps/route: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/route.tcl
+
+$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/9_global_route.odb
+	@$(call top_stage,route)
+
+$(TOP_BUILD)/stamps/final: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/final.tcl
+
+$(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/stamps/final $(TOP_BUILD)/10_route.odb
+	@$(call top_stage,final)
+
+# The partition's GDS joins the merge once it exists. The table macros
+# have no layout of their own in the kit and stay empty cells.
+PART_GDS ?= $(wildcard $(PART_BUILD)/final.gds)
+
+$(TOP_BUILD)/final/mcr_top.gds: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/gds.py $(PART_GDS)
+	mkdir -p $(dir $@)
+	klayout -zz -r $(TOP_LEVEL)/gds.py -rd def=$(TOP_BUILD)/final/mcr_top.def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_lef=$(abspath $(TECH_LEF)) \
+	  -rd lefs="$(abspath $(CELL_LEFS) $(TOP_TABLE_LEF) $(PART_LEF))" \
+	  -rd gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds) $(abspath $(PART_GDS))" \
+	  -rd empty="fakeram7_* fakeregfile_* $(if $(PART_GDS),,mcr_part)" \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+$(TOP_BUILD)/final/mcr_top.png: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/picture.tcl
+	env $(top_env) STAGE=final/mcr_top QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit $(TOP_LEVEL)/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(TOP_BUILD)/6_placed.png: $(TOP_BUILD)/6_placed.odb $(TOP_LEVEL)/picture.tcl
+	env $(top_env) STAGE=6_placed QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(TOP_LEVEL)/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top pdn-top place-top trunk-top
+.PHONY: synth-top floorplan-top pdn-top place-top trunk-top cts-top route-top final-top
 
 synth-top:     $(TOP_BUILD)/synth/mcr_top.v
 floorplan-top: $(TOP_BUILD)/2_pins.odb
 pdn-top:       $(TOP_BUILD)/3_pdn.odb
-place-top:     $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/4_place.png
-trunk-top:     $(TOP_BUILD)/5_trunk.odb
+place-top:     $(TOP_BUILD)/6_placed.odb $(TOP_BUILD)/6_placed.png
+trunk-top:     $(TOP_BUILD)/7_trunk.odb
+cts-top:       $(TOP_BUILD)/8_cts.odb
+route-top:     $(TOP_BUILD)/10_route.odb
+final-top:     $(TOP_BUILD)/final/mcr_top.gds $(TOP_BUILD)/final/mcr_top.png

@@ -36,9 +36,11 @@ set centre_y [expr {($spine_lo + $north_y) / 2}]
 puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, channel %.3f um, spine %.3f um" \
   $die_w $die_h $part_width $part_height [expr {$east_x - $west_x - $part_width}] [expr {$north_y - $spine_lo}]]
 
+# The rows stop short of the north and south edges, so that no supply
+# via stack stands beside the copy ports' M5 pins
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_w $die_h] \
-  -core_area [list 0 0 $die_w $die_h]
+  -core_area [list 0 $port_keepout $die_w [expr {$die_h - $port_keepout}]]
 source $platform/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------
@@ -89,7 +91,9 @@ foreach inst $tables {
   regexp {g_macro\\?\[(\d)} [$inst getName] -> index
   lassign [dict get $table_places $index] x orient
   set x [snap_up $x $part_grid]
-  place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation $orient -exact
+  # Without -exact the macro is moved onto the routing grid, which puts
+  # its M4 pins on tracks; off the tracks the router finds no way in
+  place_macro -macro_name [$inst getName] -location [list $x $table_y] -orientation $orient
 }
 
 # ----------------------------------------------------------------------

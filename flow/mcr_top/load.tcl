@@ -40,14 +40,33 @@ proc read_physical {} {
 }
 
 # ----------------------------------------------------------------------
+# Tool hooks
+# ----------------------------------------------------------------------
+
+# Plain OpenROAD has no control for these two. A hook of the layout tool
+# may give them one.
+proc hold_to_layers {nets layers} {}
+proc tree_skew_options {skew} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+  source $::env(LAYOUT_HOOK)
+}
+
+# ----------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------
 
+# A stage after the tree sets clock_tree_built first, so that the
+# constraints are read once, with the port budgets on the built tree
 proc load_checkpoint {name} {
   read_physical
   read_db $::build/$name.odb
   set ::flow_test_free 1
   read_sdc $::sdc_func
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform/setRC.tcl
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_checkpoint 1_floorplan
+load_checkpoint 2_scan
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]

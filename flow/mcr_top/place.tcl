@@ -1,30 +1,39 @@
 # ----------------------------------------------------------------------
-# place.tcl    Port buffers, global and detailed placement
+# place.tcl    Repair and detailed placement after stitching
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_checkpoint 3_pdn
+load_checkpoint 5_stitched
 
+set block [ord::get_db_block]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
 set_wire_rc -clock -layers {M6 M7}
 
 # ----------------------------------------------------------------------
-# Port buffers
+# Scan port buffers
 # ----------------------------------------------------------------------
 
-# Every switching port gets its own buffer, and the copy ports' buffers
-# land in the strips between the partitions and the die edge
-buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+# Stitching joined the top's own scan ports straight to the chain ends,
+# so each gets its buffer beside the port
+foreach direction {in out} {
+  for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
+    set net   [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    set location [list [to_um $x] [to_um $y]]
+    if {$direction eq "in"} {
+      set loads [lmap iterm [$net getITerms] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    } else {
+      set loads [get_ports "scan_out\[$chain\]"]
+    }
+    insert_buffer -buffer_cell $scan_port_buffer -net [$net getName] -load_pins $loads -location $location \
+      -buffer_name scan_${direction}_buffer_${chain}_ -net_name scan_${direction}_${chain}_
+  }
+}
 
-# ----------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------
-
-global_placement -timing_driven -density $place_density -skip_io
 estimate_parasitics -placement
-
 repair_design
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
@@ -46,4 +55,4 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 
-save_checkpoint 4_place
+save_checkpoint 6_placed

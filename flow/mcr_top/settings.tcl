@@ -44,6 +44,10 @@ set edge_strip    4.0
 set side_margin   2.16
 set spine_height 180.0
 set row_height    0.27
+# Rows and the grid stay this far from the edges that carry copy ports.
+# The M5 pad of a via stack on the second rail came 0.043 um from the
+# pins' ends, where the kit asks 0.072 um (271 router violations).
+set port_keepout  0.54
 set site_width    0.054
 
 # Partitions go on a 0.432 um grid (8 sites, 9 M5 tracks), which keeps
@@ -65,27 +69,53 @@ set macro_halo      1.0
 # ----------------------------------------------------------------------
 
 set signal_layers M2-M7
+set clock_layers  M2-M7
 set trunk_layers  M6-M7
 set pin_layer_ns  M5
 set pin_layer_we  M4
 
 set tap_cell      TAPCELL_ASAP7_75t_R
 set tap_distance  25
-set fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                   DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill cells of every flavour, since each needs its own implant
+set fill_cells {}
+foreach flavour {L SL R} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 set tie_high      {TIEHIx1_ASAP7_75t_L H}
 set tie_low       {TIELOx1_ASAP7_75t_L L}
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------
-# Clock trunk
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_enable_port scan_en
+set core_clock_port  clk
+set ring_clock_port  ring_clk
+set core_chains      4
+set ring_chain       4
+set sync_first_stage {*stage1*}
+set scan_port_buffer BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Clock trunk and tree
 # ----------------------------------------------------------------------
 
 set trunk_buffer     BUFx12f_ASAP7_75t_L
 set delay_buffer     BUFx4_ASAP7_75t_L
-# Planned internal insertion of a partition (clk pin to its registers)
-set part_insertion   250
-set max_skew          40
+set delay_step        15
+set cts_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set max_skew          30
+
+# Internal insertion of a partition, from its clk pin to the mean of its
+# registers at the slow corner, as its routed layout reports it. The
+# top's registers are clocked this much after the partitions' clk pins,
+# plus a lead that the copy ports can be given.
+set part_insertion   218
+set copy_lead          0
+set table_lead        40
 
 # ----------------------------------------------------------------------
 # Placement and repair
@@ -93,4 +123,14 @@ set max_skew          40
 
 set place_density   0.55
 set hold_margin     10
+# On routed wires only true hold misses are mended, since a margin there
+# pads thousands of scan paths that pass by a few ps
+set route_hold_margin 0
 set setup_margin     0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves free
+set route_adjustment {M2 0.50 M3 0.40 M4 0.30 M5 0.30 M6 0.20 M7 0.20}

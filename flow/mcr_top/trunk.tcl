@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_checkpoint 4_place
+load_checkpoint 6_placed
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -31,12 +31,12 @@ proc loads_of {net_name} {
   return $pins
 }
 
+# The buffers are legalised with the rest of the cells at the end and
+# fixed after that
 proc trunk_buffer {name master x y pins} {
   set inst [insert_buffer -buffer_cell $master -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net]
-  set odb_inst [[ord::get_db_block] findInst [get_full_name $inst]]
-  $odb_inst setPlacementStatus FIRM
-  return [$odb_inst getName]
+  get_full_name $inst
 }
 
 # insert_buffer numbers the names it is given
@@ -80,25 +80,37 @@ trunk_buffer clk_trunk_centre_east $trunk_buffer [expr {$centre_x + 2}] $centre_
 # Top registers
 # ----------------------------------------------------------------------
 
-# The top's own registers hang on a tap behind a delay chain at the
-# centre, so that they are clocked about as late as the partitions'
-# registers behind their clk pins
-set tap [trunk_buffer clk_tap_root $trunk_buffer [expr {$centre_x}] [expr {$centre_y - 2}] $top_sinks]
+# The ungated registers hang on a tap at the centre, and the spine's root
+# gate gets a feed of its own beside it. The tree stage delays each of
+# the two until its registers are clocked with the partitions' own.
+set gate_pins {}
+set tap_sinks {}
+foreach pin $top_sinks {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend gate_pins $pin
+  } else {
+    lappend tap_sinks $pin
+  }
+}
+set gate_cell [get_cells -of_objects [lindex $gate_pins 0]]
+lassign [[$block findInst [get_full_name $gate_cell]] getLocation] gate_x gate_y
+set tap  [trunk_buffer clk_tap_root $trunk_buffer $centre_x [expr {$centre_y - 2}] $tap_sinks]
+set feed [trunk_buffer clk_gate_feed $delay_buffer [to_um $gate_x] [to_um $gate_y] $gate_pins]
 
 # ----------------------------------------------------------------------
 # Routing of the trunk
 # ----------------------------------------------------------------------
 
-# The trunk is routed on M6 and M7 and is timed on those layers
-
+# The trunk is routed on M6 and M7 and is timed on those layers, where
+# the layout tool can hold single nets to layers (tool hook)
 set trunk_nets {}
 foreach net [$block getNets] {
-  if {[string match clk_trunk_* [$net getName]] || [string match clk_tap_* [$net getName]]} {
+  if {[string match clk_trunk_* [$net getName]]} {
     lappend trunk_nets [get_nets [$net getName]]
   }
 }
 lappend trunk_nets [get_nets clk]
-set_net_routing -layers $trunk_layers $trunk_nets
+hold_to_layers $trunk_nets $trunk_layers
 
 # The partitions' planned latency gives way to the trunk's own
 unset_clock_latency $part_clk_pins
@@ -113,38 +125,35 @@ proc mean_arrival {pins} {
   expr {$total / [llength $pins]}
 }
 
-set part_arrival [mean_arrival $part_clk_pins]
-set tap_arrival  [get_property [get_pins $tap/Y] arrival_max_rise]
-set top_tree     [expr {[info exists ::env(TOP_TREE)] ? $::env(TOP_TREE) : 120}]
-set chain_delay  [expr {$part_arrival + $part_insertion - $top_tree - $tap_arrival}]
-puts [format "trunk: partition clk pins %.1f ps, tap root %.1f ps, delay wanted %.1f ps" \
-  $part_arrival $tap_arrival $chain_delay]
-
-set stage 0
-while {$chain_delay > 0 && $stage < 40} {
-  set before [get_property [in_pin $tap] arrival_max_rise]
-  trunk_buffer clk_tap_delay_$stage $delay_buffer [expr {$centre_x + 0.5 * ($stage % 8)}] \
-    [expr {$centre_y - 3 - 0.27 * ($stage / 8)}] [in_pin $tap]
-  estimate_parasitics -placement
-  set after [get_property [in_pin $tap] arrival_max_rise]
-  set chain_delay [expr {$chain_delay - ($after - $before)}]
-  incr stage
-}
-
-# Repairs and the tree builder leave the trunk as built. The tap's own
-# net stays free, since the tree of the top's registers grows from it.
+# Repairs and the tree builder leave the trunk as built. The tap's and
+# the gate's own nets stay free, since the trees grow from them.
 foreach inst [$block getInsts] {
-  if {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_delay_* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [out_net [$inst getName]]]
+  set name [$inst getName]
+  if {[string match clk_trunk_* $name]} {
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets [out_net $name]]
   }
-  if {[string match clk_tap_root* [$inst getName]]} {
-    set_dont_touch [get_cells [$inst getName]]
+  if {[string match clk_tap_root* $name] || [string match clk_gate_feed* $name]} {
+    set_dont_touch [get_cells $name]
   }
 }
 set_dont_touch [get_nets clk]
 
+# The buffers at the spine centre join the merge region, which keeps
+# every other cell out
+set merge_group [$block findGroup merge]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(trunk_centre|tap_root|gate_feed)} [$inst getName]]} {
+    $merge_group addInst $inst
+  }
+}
+
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_t* [$inst getName]] || [string match clk_gate_feed* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
@@ -152,10 +161,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 set part_arrival [mean_arrival $part_clk_pins]
-set tap_arrival  [get_property [get_pins $tap/Y] arrival_max_rise]
-puts [format "trunk: %d delay stages, partition clk pins %.1f ps, top tap %.1f ps at the slow corner" \
-  $stage $part_arrival $tap_arrival]
-foreach inst [lsort [lmap inst [$block getInsts] { expr {[string match clk_t* [$inst getName]] ? [$inst getName] : [continue]} }]] {
+puts [format "trunk: partition clk pins %.1f ps, tap %.1f ps, gate feed %.1f ps at the slow corner" \
+  $part_arrival [get_property [get_pins $tap/Y] arrival_max_rise] [get_property [get_pins $feed/Y] arrival_max_rise]]
+foreach inst [lsort [lmap inst [$block getInsts] { expr {[string match clk_* [$inst getName]] ? [$inst getName] : [continue]} }]] {
   lassign [[$block findInst $inst] getLocation] x y
   puts [format "trunk: %-28s at %7.2f %7.2f um  %7.1f ps" $inst [to_um $x] [to_um $y] \
     [get_property [get_pins $inst/Y] arrival_max_rise]]
@@ -164,4 +172,4 @@ foreach pin $part_clk_pins {
   puts [format "trunk: %-28s %7.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
-save_checkpoint 5_trunk
+save_checkpoint 7_trunk
