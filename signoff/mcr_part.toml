@@ -110,8 +110,23 @@ reason = "the partition has no reset synchroniser to bypass; the pin keeps its t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.*"]
-reason = "request, acknowledge and core reset between ring_clk and clk"
+from   = ["u_ring_node.ring_request", "u_ring_node.core_ack"]
+reason = "four-phase request and acknowledge of a ring access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_data"]
+reason = "access fields held from the request until the acknowledge, taken on the synchronised request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_rdata"]
+reason = "read data held from the done pulse until the next request, taken on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["part_rst_n"]
+reason = "the core reset is synchronised into ring_clk, so that the ring side answers an access with the error flag"
 
 # ----------------------------------------------------------------------
 # Scan
@@ -128,4 +143,4 @@ reason = "flops are swapped for scan flops and stitched after placement"
 # ----------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,ring_ns=10"

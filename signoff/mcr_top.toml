@@ -65,4 +65,4 @@ reason = "flops are swapped for scan flops and stitched after placement"
 # ----------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,ring_ns=10"
