@@ -14,12 +14,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
-# Before the tree the partitions' clock pins are taken 250 ps ahead of
+# Before the tree the partitions' clock pins are taken 218 ps ahead of
 # the top's registers, since the trunk will reach them that much earlier
-# than the top's own tree (the partition's internal insertion)
+# than the top's own tree (the routed partition's internal insertion)
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set partitions [get_cells -filter "ref_name == mcr_part" *]
-  set_clock_latency -250 [get_pins -of_objects $partitions -filter "name == clk"]
+  set_clock_latency -218 [get_pins -of_objects $partitions -filter "name == clk"]
 }
 
 # ----------------------------------------------------------------------
@@ -118,7 +118,31 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Scan ports
 # ----------------------------------------------------------------------
 
-# The chains carry no functional data, and scan_out has no meaning
-# in this mode, so both ends of the chains are left untimed here
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
+# The chains carry no functional data and scan_out has no meaning in
+# this mode, but every port keeps a budget, against the clock of its
+# chain (bits 4, 13, 22, 31 and 40 are the ring_clk chains). A partition
+# gives its own scan pins 400 ps and the wire between them and the west
+# edge takes up to about 300 ps at SS, which leaves these ports 200 ps.
+set ring_chains {4 13 22 31 40}
+set core_scan_in  {}
+set core_scan_out {}
+set ring_scan_in  {}
+set ring_scan_out {}
+for {set bit 0} {$bit < 41} {incr bit} {
+  if {$bit in $ring_chains} {
+    lappend ring_scan_in  [get_ports "scan_in[$bit]"]
+    lappend ring_scan_out [get_ports "scan_out[$bit]"]
+  } else {
+    lappend core_scan_in  [get_ports "scan_in[$bit]"]
+    lappend core_scan_out [get_ports "scan_out[$bit]"]
+  }
+}
+
+set_input_delay  {*}$core_edge -max 200 $core_scan_in
+set_input_delay  {*}$core_edge -min   0 $core_scan_in
+set_output_delay {*}$core_edge -max 200 $core_scan_out
+set_output_delay {*}$core_edge -min   0 $core_scan_out
+set_input_delay  {*}$ring_edge -max 200 $ring_scan_in
+set_input_delay  {*}$ring_edge -min   0 $ring_scan_in
+set_output_delay {*}$ring_edge -max 200 $ring_scan_out
+set_output_delay {*}$ring_edge -min   0 $ring_scan_out

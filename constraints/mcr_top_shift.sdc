@@ -14,12 +14,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
-# Before the tree the partitions' clock pins are taken 250 ps ahead of
+# Before the tree the partitions' clock pins are taken 218 ps ahead of
 # the top's registers, since the trunk will reach them that much earlier
-# than the top's own tree (the partition's internal insertion)
+# than the top's own tree (the routed partition's internal insertion)
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set partitions [get_cells -filter "ref_name == mcr_part" *]
-  set_clock_latency -250 [get_pins -of_objects $partitions -filter "name == clk"]
+  set_clock_latency -218 [get_pins -of_objects $partitions -filter "name == clk"]
 }
 
 # ----------------------------------------------------------------------
