@@ -144,10 +144,16 @@ $(TOP_BUILD)/stamps/global_route: FORCE
 $(TOP_BUILD)/9_global_route.odb: $(TOP_BUILD)/stamps/global_route $(TOP_BUILD)/8_cts.odb
 	@$(call top_stage,global_route)
 
+$(TOP_BUILD)/stamps/shift_hold: FORCE
+	@$(STAMP) $@ $(TOP_COMMON) $(TOP_SHIFT) $(TOP_LEVEL)/shift_hold.tcl
+
+$(TOP_BUILD)/9_shift_hold.odb: $(TOP_BUILD)/stamps/shift_hold $(TOP_BUILD)/9_global_route.odb
+	@$(call top_stage,shift_hold)
+
 $(TOP_BUILD)/stamps/route: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/route.tcl
 
-$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/9_global_route.odb
+$(TOP_BUILD)/10_route.odb: $(TOP_BUILD)/stamps/route $(TOP_BUILD)/9_shift_hold.odb
 	@$(call top_stage,route)
 
 $(TOP_BUILD)/stamps/final: FORCE
@@ -156,21 +162,23 @@ $(TOP_BUILD)/stamps/final: FORCE
 $(TOP_BUILD)/11_final.odb: $(TOP_BUILD)/stamps/final $(TOP_BUILD)/10_route.odb
 	@$(call top_stage,final)
 
+$(TOP_BUILD)/reports/shift.rpt: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/shift.tcl $(TOP_SHIFT)
+	@$(call top_stage,shift)
+
 # The partition's GDS joins the merge once it exists. The table macros
 # have no layout of their own in the kit and stay empty cells.
 PART_GDS ?= $(wildcard $(PART_BUILD)/final.gds)
 
-$(TOP_BUILD)/final/mcr_top.gds: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/gds.py $(PART_GDS)
-	mkdir -p $(dir $@)
-	klayout -zz -r $(TOP_LEVEL)/gds.py -rd def=$(TOP_BUILD)/final/mcr_top.def -rd out=$@ \
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/gds.py $(PART_GDS)
+	klayout -zz -r $(TOP_LEVEL)/gds.py -rd def=$(TOP_BUILD)/final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_lef=$(abspath $(TECH_LEF)) \
 	  -rd lefs="$(abspath $(CELL_LEFS) $(TOP_TABLE_LEF) $(PART_LEF))" \
 	  -rd gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds) $(abspath $(PART_GDS))" \
 	  -rd empty="fakeram7_* fakeregfile_* $(if $(PART_GDS),,mcr_part)" \
 	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
-$(TOP_BUILD)/final/mcr_top.png: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/picture.tcl
-	env $(top_env) STAGE=final/mcr_top QT_QPA_PLATFORM=offscreen \
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/picture.tcl
+	env $(top_env) STAGE=final QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(TOP_LEVEL)/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(TOP_BUILD)/6_placed.png: $(TOP_BUILD)/6_placed.odb $(TOP_LEVEL)/picture.tcl
@@ -190,4 +198,19 @@ place-top:     $(TOP_BUILD)/6_placed.odb $(TOP_BUILD)/6_placed.png
 trunk-top:     $(TOP_BUILD)/7_trunk.odb
 cts-top:       $(TOP_BUILD)/8_cts.odb
 route-top:     $(TOP_BUILD)/10_route.odb
-final-top:     $(TOP_BUILD)/final/mcr_top.gds $(TOP_BUILD)/final/mcr_top.png
+final-top:     $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png $(TOP_BUILD)/reports/shift.rpt
+
+# ----------------------------------------------------------------------
+# Equivalence of the routed netlist with the RTL
+# ----------------------------------------------------------------------
+
+# The partitions and table macros are compared at their pins
+TOP_EQ_LIBS := $(abspath $(SLOW_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_SLOW))
+
+$(TOP_BUILD)/eq/final/passed: $(TOP_BUILD)/11_final.odb tools/equivalence.sh tools/eq_netlist.py
+	@echo "mcr_top: equivalence of final.v with the RTL"
+	@$(call equivalence,mcr_top,$(TOP_BUILD)/eq/final,$(TOP_BUILD)/final.v,$(TOP_BUILD)/synth/stages,scan_out,$(TOP_EQ_LIBS),$(TOP_RTL))
+	@touch $@
+
+.PHONY: eq-top
+eq-top: $(TOP_BUILD)/eq/final/passed

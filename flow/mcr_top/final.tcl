@@ -8,8 +8,7 @@ set ::clock_tree_built 1
 load_checkpoint 10_route
 
 set block [ord::get_db_block]
-set final $build/final
-file mkdir $final $build/reports
+file mkdir $build/reports
 
 # ----------------------------------------------------------------------
 # Checks
@@ -26,9 +25,9 @@ drt::check_drc -output_file $build/reports/final_check.rpt
 # ----------------------------------------------------------------------
 
 # Extraction drops the router's patches, so the layout is written first
-write_db      $final/mcr_top.odb
-write_def     $final/mcr_top.def
-write_verilog $final/mcr_top.v
+write_db      $build/final.odb
+write_def     $build/final.def
+write_verilog $build/final.v
 save_checkpoint 11_final
 
 # ----------------------------------------------------------------------
@@ -38,9 +37,9 @@ save_checkpoint 11_final
 # The kit has one set of extraction rules, so both corners read the
 # same parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/mcr_top.spef
+write_spef $build/final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $final/mcr_top.spef
+  read_spef -corner $corner $build/final.spef
 }
 
 report_design_area

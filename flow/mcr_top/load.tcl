@@ -59,11 +59,11 @@ if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
 
 # A stage after the tree sets clock_tree_built first, so that the
 # constraints are read once, with the port budgets on the built tree
-proc load_checkpoint {name} {
+proc load_checkpoint {name {sdc ""}} {
   read_physical
   read_db $::build/$name.odb
   set ::flow_test_free 1
-  read_sdc $::sdc_func
+  read_sdc [expr {$sdc eq "" ? $::sdc_func : $sdc}]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -16,7 +16,8 @@ set_wire_rc -clock -layers {M6 M7}
 # ----------------------------------------------------------------------
 
 # Stitching joined the top's own scan ports straight to the chain ends,
-# so each gets its buffer beside the port
+# so each gets its buffer beside the port. Repair would take the ring
+# chain's buffer out again, since its path is false in functional mode.
 foreach direction {in out} {
   for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
@@ -28,8 +29,9 @@ foreach direction {in out} {
     } else {
       set loads [get_ports "scan_out\[$chain\]"]
     }
-    insert_buffer -buffer_cell $scan_port_buffer -net [$net getName] -load_pins $loads -location $location \
-      -buffer_name scan_${direction}_buffer_${chain}_ -net_name scan_${direction}_${chain}_
+    set buffer [insert_buffer -buffer_cell $scan_port_buffer -net [$net getName] -load_pins $loads \
+      -location $location -buffer_name scan_${direction}_buffer_${chain}_ -net_name scan_${direction}_${chain}_]
+    set_dont_touch $buffer
   }
 }
 

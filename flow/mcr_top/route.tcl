@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 9_global_route
+load_checkpoint 9_shift_hold
 
 set block [ord::get_db_block]
 set_dont_use $dont_use
