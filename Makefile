@@ -59,20 +59,62 @@ include tools/tools.mk
 include flow/mcr_part.mk
 -include flow/mcr_top.mk
 -include eco/failover.mk
+-include scripts/own.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIGS := $(wildcard signoff/mcr_part.toml signoff/mcr_top.toml)
+# Each step of the landing checks records its verdict, and the last line
+# counts them. The sign-off runs each get their own folder, because a run
+# empties the folder that it writes to.
 
-# A level's own make include adds its CI target to CI_TARGETS
-ci: ci-part $(CI_TARGETS)
-	@test -n "$(SIGNOFF_CONFIGS)" || { echo "no sign-off configuration in signoff/"; exit 1; }
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $$config --only lock,design,bench || exit 1; \
-	done
-	signoff run signoff/mcr_part.toml --early $(PART_BUILD)/placed.def
+CI_LOG   := $(BUILD)/ci/steps.txt
+CI_CHECK := -j 8 --out $(BUILD)/ci
+
+# $(call ci_step,NAME,COMMAND)
+ci_step = if $(2); then echo "PASS $(1)" >> $(CI_LOG); else echo "FAIL $(1)" >> $(CI_LOG); fi
+
+.PHONY: ci ci-function ci-layout ci-early ci-own
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	-@$(MAKE) --no-print-directory ci-function ci-layout ci-early ci-own
+	@cat $(CI_LOG)
+	@echo "$$(grep -c '^PASS' $(CI_LOG)) passed, $$(grep -c '^FAIL' $(CI_LOG)) failed"
+	@! grep -q '^FAIL' $(CI_LOG)
+
+# Lock, design, bench, coverage and mutants of both levels
+ci-function:
+	@$(call ci_step,signoff-top-function,signoff run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants $(CI_CHECK)/top)
+	@$(call ci_step,signoff-part-function,signoff run signoff/mcr_part.toml --only lock,design,coverage,mutants $(CI_CHECK)/part)
+
+# The partition through global placement, its gates and the equivalence run
+ci-layout:
+	@$(call ci_step,layout-part,$(MAKE) --no-print-directory ci-part)
+
+# Constraints and taps of every level before routing. The top is
+# synthesized against views of the placed partition, because CI does not
+# route the partition.
+CI_VIEWS := $(BUILD)/ci/views
+
+$(CI_VIEWS)/mcr_part_%.lib: $(PART_BUILD)/6_placed.odb $(PART_BUILD)/abstract/mcr_part_views.sdc flow/common/abstract.tcl
+	@$(call part_stage,flow/common/abstract.tcl,$(PART_BUILD)/6_placed.odb,ci_views_$*,CORNERS=$* PLACED_VIEWS=1 \
+	  VIEW_DIR=$(CI_VIEWS) SDC_FILE=$(PART_BUILD)/abstract/mcr_part_views.sdc $(if $(filter slow,$*),WRITE_LEF=1))
+
+ci_views = $(foreach corner,slow typical fast,$(CI_VIEWS)/mcr_part_$(corner).lib)
+ci_top_views = PART_LEF=$(CI_VIEWS)/mcr_part.lef PART_LIB_SLOW=$(CI_VIEWS)/mcr_part_slow.lib \
+               PART_LIB_FAST=$(CI_VIEWS)/mcr_part_fast.lib
+
+ci-early:
+	@$(call ci_step,early-part,signoff run signoff/mcr_part.toml --early $(PART_BUILD)/placed.def $(CI_CHECK)/early-part)
+	@$(call ci_step,views-part,$(MAKE) --no-print-directory $(ci_views))
+	@$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top $(ci_top_views))
+	@$(call ci_step,early-top,signoff run signoff/mcr_top.toml --early $(TOP_BUILD)/synth/mcr_top.v \
+	  -D part_views=$(CI_VIEWS) $(CI_CHECK)/early-top)
+
+# Own simulation checks, each with its failing case
+ci-own:
+	@$(call ci_step,own-checks,$(MAKE) --no-print-directory -f tests/checks.mk checks checks-fail)
 
 FORCE:
 

@@ -6,6 +6,9 @@ include = "signoff/mcr_top.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+part_views = "build/mcr_part/abstract"
+
 [files]
 synth = "build/mcr_top/synth/mcr_top.v"
 def   = "build/mcr_top/final.def"
@@ -35,11 +38,13 @@ model = ["macros/fakeram7_2048x39.v"]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The partition's views; CI points part_views at views of the placed
+# partition for its early run
 [[macro]]
 name = "mcr_part"
-lef  = "build/mcr_part/abstract/mcr_part.lef"
+lef  = "$part_views/mcr_part.lef"
 gds  = "build/mcr_part/final.gds"
-lib  = { slow = "build/mcr_part/abstract/mcr_part_slow.lib", typical = "build/mcr_part/abstract/mcr_part_typical.lib", fast = "build/mcr_part/abstract/mcr_part_fast.lib" }
+lib  = { slow = "$part_views/mcr_part_slow.lib", typical = "$part_views/mcr_part_typical.lib", fast = "$part_views/mcr_part_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Crossings

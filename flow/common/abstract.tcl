@@ -5,13 +5,20 @@
 source [file dirname [info script]]/read.tcl
 
 set view_dir $build_dir/abstract
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
 
 # ----------------------------------------------------------------------
 # Timing view of this session's corner
 # ----------------------------------------------------------------------
 
-read_spef $build_dir/final.spef
+# Views of a placed block, for early checks of the level above, are timed
+# on estimated wires
+if {![info exists ::env(PLACED_VIEWS)]} {
+  read_spef $build_dir/final.spef
+}
 
 set corner [lindex $corners 0]
 write_timing_model -corner $corner -library_name ${design}_$corner $view_dir/${design}_$corner.lib
