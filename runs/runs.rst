@@ -12,7 +12,8 @@ its own reports gave. Timing is setup at the slow corner (SS, 0.63 V, 100 C)
 and hold at the fast corner, in ps. A dash marks a figure that the stage does
 not produce. Rows marked "stand-in" were timed against a stand-in partition
 abstract and are estimates. The record of each decisive run is named in the
-last column.
+last column. Area is the design area of cells, macros and partitions, and
+overflow counts gcell edges over the physical tracks.
 
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 Run                                Level    Stage     WNS    TNS      Hold  Overflow DRC Area (um2) Record
@@ -22,4 +23,14 @@ top place, 166 um region, stand-in mcr_top  placement -408.1 -137,183 --    --  
 top place, 72 um region, stand-in  mcr_top  placement -53.2  -81,060  --    0.077    --  --         mcr_top-place-trunk
 partition first layout             mcr_part placement +90.7  0        -13.7 --       --  8,560      mcr_part-layout
 partition first layout             mcr_part route     +62.0  0        +8.0  0        0   8,839      mcr_part-layout
+top tree as left, stand-in         mcr_top  tree      -772   -439,267 -701  --       --  --         mcr_top-cts-route
+top branches balanced, stand-in    mcr_top  tree      -127   -468,184 -54   --       --  --         mcr_top-cts-route
+top macro clock buf., stand-in     mcr_top  glob. rt. -24    -57,979  -8    0        --  --         mcr_top-cts-route
+top GR repair_design               mcr_top  glob. rt. -59    -61      +5    0        --  --         mcr_top-cts-route
+top no GR repair_design            mcr_top  glob. rt. +30    0        +10   0        --  80,856     mcr_top-cts-route
+top table macros on tracks         mcr_top  det. rt.  +49    0        +9    0        271 80,815     mcr_top-cts-route
+top rows off the port edges        mcr_top  final     +25.9  0        +9.1  0        0   80,747     mcr_top-cts-route
+top shift hold stage               mcr_top  final     +33.8  0        +2.6  0        0   81,132     mcr_top-cts-route
+top scan ports 400 ps in func      mcr_top  final     -101.8 -438     +6.8  0        0   80,851     mcr_top-cts-route
+top scan ports 200 ps in func      mcr_top  final     +14.6  0        +7.8  0        0   80,763     mcr_top-cts-route
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
