@@ -412,7 +412,7 @@ package mcr_model_pkg;
 
     function void mark_maybe(mcr_cell record, int link);
       int s = slot(link, record.cls, record.feed);
-      foreach (pending[s][i])
+      for (int i = 0; i < pending[s].size(); i++)
         if (pending[s][i].record == record && !pending[s][i].maybe) begin
           pending[s][i].maybe = 1;
           outstanding_maybe[link][record.cls]++;
@@ -548,7 +548,7 @@ package mcr_model_pkg;
       c = record.cls;
       s = slot(link, c, record.feed);
       place = -1;
-      foreach (pending[s][i])
+      for (int i = 0; i < pending[s].size(); i++)
         if (pending[s][i].record == record) begin
           place = i;
           break;
@@ -585,7 +585,7 @@ package mcr_model_pkg;
       for (int hc = 0; hc < c; hc++)
         for (int f = 0; f < 2; f++) begin
           int hs = slot(link, hc, f);
-          foreach (pending[hs][i])
+          for (int i = 0; i < pending[hs].size(); i++)
             if (pending[hs][i].record.known_cycle >= 0 && pending[hs][i].record.known_cycle <= cycle)
               pending[hs][i].bypassed++;
         end
@@ -603,7 +603,7 @@ package mcr_model_pkg;
       for (int c = 0; c < 2; c++)
         for (int f = 0; f < 2; f++) begin
           int s = slot(link, c, f);
-          foreach (pending[s][i]) begin
+          for (int i = 0; i < pending[s].size(); i++) begin
             mcr_copy entry = pending[s][i];
             if (!entry.maybe && entry.record.code_errors < 2 &&
                 entry.record.known_cycle >= 0 && entry.record.known_cycle <= limit)
@@ -620,7 +620,7 @@ package mcr_model_pkg;
         for (int c = 0; c < 2; c++)
           for (int f = 0; f < 2; f++) begin
             int s = slot(n, c, f);
-            foreach (pending[s][i])
+            for (int i = 0; i < pending[s].size(); i++)
               if (!pending[s][i].maybe && pending[s][i].record.code_errors < 2) count++;
           end
       return count;

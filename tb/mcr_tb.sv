@@ -4,11 +4,11 @@
 
 module mcr_tb;
 
-  import mcr_pkg::*;
-  import mcr_model_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import mcr_pkg::*;
+  import mcr_model_pkg::*;
 
   // ----------------------------------------------------------------------
   // Design ports
@@ -1488,12 +1488,12 @@ module mcr_tb;
     for (int offset = 0; offset < span; offset += 2 * step) begin
       core_reset_during(0, 0, A_REVISION, 32'h0, offset, came, rdata, error);
       if (came && error === 1'b0 && rdata !== REVISION)
-        fail($sformatf("offset %0d: REVISION read %08h", offset, rdata));
+        fail($sformatf("offset %0d: REVISION read %08h without the error flag", offset, rdata));
       if (came && error === 1'b1 && rdata !== 32'h0)
         fail($sformatf("offset %0d: refused read returned %08h", offset, rdata));
       core_reset_during(0, 3, link_addr(40, O_THRESH), 32'h0, offset, came, rdata, error);
       if (came && error === 1'b0 && rdata !== 32'h0a0a_0a0a)
-        fail($sformatf("offset %0d: THRESH read %08h", offset, rdata));
+        fail($sformatf("offset %0d: THRESH read %08h without the error flag", offset, rdata));
     end
 
     // Ring reset during a transfer: lost, or performed wholly

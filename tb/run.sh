@@ -5,7 +5,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/tb
+build=${BUILD_DIR:-build/tb}
 mkdir -p "$build"
 
 # Behavioural clock gate for the kit cell that the RTL instantiates; the
