@@ -7,10 +7,10 @@ include tools/own.mk
 OWN_BUILD := $(BUILD)/own
 OWN_CASES := tests/cases
 
-TOP_FINAL         ?= $(BUILD)/mcr_top/final
-TOP_FINAL_NETLIST := $(TOP_FINAL)/mcr_top.v
-TOP_FINAL_SPEF    := $(TOP_FINAL)/mcr_top.spef
-TOP_SCAN_CHAINS   := $(BUILD)/mcr_top/scan_chains.txt
+TOP_BUILD         ?= $(BUILD)/mcr_top
+TOP_FINAL_NETLIST := $(TOP_BUILD)/final.v
+TOP_FINAL_SPEF    := $(TOP_BUILD)/final.spef
+TOP_SCAN_CHAINS   := $(TOP_BUILD)/scan_chains.txt
 TOP_SDC           ?= constraints/mcr_top_func.sdc
 TOP_TABLE_LIB     ?= $(LIB_DIR)/fakeram7_2048x39.lib
 
