@@ -224,8 +224,10 @@ with ``done`` at 0 named no node. A read of an address that holds no register
 returns 0, and a write to it does nothing, without an error.
 
 A frame that reaches the block while its ring domain is in reset, or in the
-first four ``ring_clk`` cycles after ``ring_rst_n`` rises, is discarded and
-no frame comes back. A frame that is sent before the previous one came back
+first three ``ring_clk`` cycles after ``ring_rst_n`` rises, is discarded and
+no frame comes back. One that arrives in the fourth cycle may be discarded or
+taken, because ``ring_rst_n`` is asynchronous to ``ring_clk``, and one that
+arrives later is taken. A frame that is sent before the previous one came back
 is not supported.
 
 7.2 Registers of mcr_top (hop 0)
@@ -326,11 +328,17 @@ reset, and until it leaves reset, the following holds.
 * Skid buffers, the merge queue, every link queue, occupancies, thresholds
   (back to 10) and all counters are cleared. Cells in flight are lost.
 * The group table keeps its contents.
-* A ring access that any node is performing, or that arrives at a node, while
-  its core domain is in reset is answered with ``error`` at 1 and read data 0,
-  and is not performed. The one exception is a table write whose core side had
-  already written the table: the group then holds either the old bitmap or the
-  new one, wholly, and software must read or rewrite it.
+* A ring access that arrives at a node while its core domain is in reset is
+  answered with ``error`` at 1 and read data 0, and is not performed.
+* An access that is pending at a node when ``rst_n`` falls is answered in one
+  of two ways, because the acknowledge and the reset cross into the ring domain
+  independently. Either the core side had completed it before the reset, and
+  it is answered normally with its read data, or it is answered with
+  ``error`` at 1 and read data 0 and was not performed. The one exception is a
+  table write answered with the error flag whose core side had already written
+  the table: the group then holds either the old bitmap or the new one,
+  wholly, and software must read or rewrite it. A write answered normally was
+  performed, and the reset then clears the register unless it is the table.
 * The ring domain keeps running and passes other frames.
 * An access that reaches a node less than four ``ring_clk`` cycles plus
   eight ``clk`` cycles after ``rst_n`` rises may still be answered with

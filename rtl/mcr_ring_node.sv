@@ -217,10 +217,10 @@ module mcr_ring_node
     end
   end
 
+  // No reset here: an acknowledge that has already crossed when the core
+  // reset strikes is answered with the data that it acknowledged
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      core_rdata <= '0;
-    else if (core_busy && reg_done)
+    if (core_busy && reg_done)
       core_rdata <= reg_rdata;
   end
 
