@@ -68,8 +68,8 @@
       "+test=crossing +ring_ns=2",
       "+test=crossing +ring_ns=10 +step=6",
       "+test=order +ring_ns=2",
-      "+test=random +seed=1 +ring_ns=2",
-      "+test=random +seed=2 +ring_ns=2",
+      "+test=random +seed=1 +ring_ns=2 +cycles=30000",
+      "+test=random +seed=2 +ring_ns=2 +cycles=30000",
       "+test=random +seed=3 +ring_ns=10"
     ]
   },
