@@ -108,7 +108,8 @@ place-part:     $(PART_BUILD)/6_placed.odb $(PART_BUILD)/placed.png
 # Checks
 # ----------------------------------------------------------------------
 
-PART_CHECK_ENV = LEVEL_DIR=$(PART_LEVEL) MACRO_LEFS="$(PART_MACRO_LEFS)"
+PART_CHECK_ENV = LEVEL_DIR=$(PART_LEVEL) MACRO_LEFS="$(PART_MACRO_LEFS)" \
+                 SYNTH_AREA=$$(awk '/^area /{print $$2}' $(PART_BUILD)/synth/cells.rpt)
 
 # $(call check_floorplan,DB,LOG)
 check_floorplan = echo "mcr_part: floorplan check of $(1)" && mkdir -p $(dir $(2)) && \
