@@ -14,14 +14,14 @@ The top was taken from the placed trunk to a routed, filled layout by the
 make targets ``place-top``, ``cts-top``, ``route-top`` and ``final-top``
 (``eq-top`` for equivalence). The first runs used the stand-in partition
 abstract. The routed partition's abstract (LEF, SS, TT and FF Liberty) then
-appeared, and every figure in sections 4 to 6 comes from a run with it, rebuilt
-from the floorplan. The table macros have a typical view only, so all timing
+appeared, and every figure not marked as a stand-in run comes from a run with
+it, rebuilt from the floorplan. The table macros have a typical view only, so all timing
 through them is an estimate. Timing is setup at SS and hold at FF, on the
 router's wires extracted with the kit's rules, in the functional mode unless
 the shift mode is named.
 
 The die is 595.728 x 297.810 um with the real partition outline (290.628 x
-54.810 um). The scan swap replaced 2,543 flops and kept the four asynchronous
+54.810 um), with channels of 10.044 um and a spine of 180.09 um. The scan swap replaced 2,543 flops and kept the four asynchronous
 reset synchroniser flops. The chains were stitched by location after global
 placement: four core chains of 593, 593, 593 and 592 flops on scan bits 0 to 3
 and one ring_clk chain of 172 flops on bit 4.
@@ -139,7 +139,18 @@ router markers                 0 (check_drc on the final layout)
 design area                    80,763 um2 (46% of the core)
 logic cells                    24,599, of which 2,065 SLVT (8.4%)
 equivalence with the RTL       EQUIVALENT (exit 0), scan_en = 0
+sign-off slack, both modes     PASS 45 of 45, setup +24.1, hold +6.7 ps
+sign-off electrical            PASS 13 of 13
+sign-off clocks                PASS 16 of 16
+sign-off placement, grid       PASS 4 of 4, 7 of 7
+sign-off macros, routing       PASS 11 of 11, 6 of 6
+sign-off antenna               N/A, the kit has no antenna rules
 ============================== =================================
+
+The sign-off figures come from ``signoff run --only`` with those groups on the
+final DEF, which extracts the layout afresh and times the partitions by their
+Liberty views, not flat. It reads 3,062.5 um2 of standard cells and 471,000 um
+of signal wire.
 
 The worst setup path is copy_ready[4] into u_part1 at +14.6 ps. The copy
 outputs have +236 ps at SS, ingress inputs +130 ps, the partitions' status
@@ -169,8 +180,9 @@ copy_ready, at +14.6 ps, is the top's worst path.
   and exceptions, and failed sdc, because the sign-off configuration gives no
   port budget for the scan ports in the functional mode nor for the functional
   ports in shift, although the constraints set both.
-- Static IR drop, power, antenna, LVS and the full sign-off were not run. The
-  kit has no metal fill, so fill here means filler and decap cells.
+- Static IR drop, power, DRC, LVS and the rest of the full sign-off were not
+  run, so the 2.0% drop limit of the top is unchecked. The kit has no metal
+  fill, so fill here means filler and decap cells.
 - Flat timing across both levels was not run; the clock figures of section 2
   add the top's reports to the partition's own.
 - The scan chains were not flushed in simulation.
