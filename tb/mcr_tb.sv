@@ -168,6 +168,7 @@ module mcr_tb;
   bit          core_in_reset = 1;
   longint      core_reset_fell = 0;
   longint      core_reset_rose = -1;
+  realtime     core_rose_ns = 0.0;
   bit          ready_seen[2];
 
   // Ring reset tracking
@@ -205,6 +206,7 @@ module mcr_tb;
   longint      window_feed[2];
 
   // Ring frames
+  realtime     ring_entered_ns = 0.0;
   bit          ring_waiting = 0;
   bit          ring_got = 0;
   logic        rx_write;
@@ -444,6 +446,10 @@ module mcr_tb;
     if (ring_checking) ring_step();
   end
 
+  always @(posedge ring_clk) begin
+    if (ring_in_valid === 1'b1) ring_entered_ns = $realtime;
+  end
+
   task automatic ring_step();
     logic v = ring_out_valid;
     ring_cycle++;
@@ -522,9 +528,7 @@ module mcr_tb;
       if (rx_write !== write || rx_addr !== addr)
         fail($sformatf("ring frame came back as write %0b addr %04h, sent %0b %04h",
                        rx_write, rx_addr, write, addr));
-      // An answered frame may come back with its hop count spent at the
-      // owner or lowered at every node; the interface leaves this open.
-      if (rx_hop !== 3'(hop - 5) && !(rx_done === 1'b1 && rx_hop === 3'd0))
+      if (rx_hop !== 3'(hop - 5))
         fail($sformatf("ring frame hop %0d came back as %0d", hop, rx_hop));
     end
   endtask
@@ -626,6 +630,7 @@ module mcr_tb;
     rst_n = 1'b1;
     core_in_reset   = 0;
     core_reset_rose = cycle + 1;
+    core_rose_ns    = $realtime;
     model.bury_zombies();
   endtask
 
@@ -1199,23 +1204,28 @@ module mcr_tb;
   // Test: first accesses after idle and after each reset
   // ----------------------------------------------------------------------
 
-  task automatic ring_probe_discard(int cycles_after, bit expect_back);
+  // Outcome 0 discarded, 1 taken, 2 either
+  task automatic ring_probe_discard(int cycles_after, int hop, int outcome);
     bit came;
     logic [31:0] rdata;
     logic done;
     logic error;
+    logic [15:0] addr = hop == 0 ? A_REVISION : A_PART_REVISION;
+    logic [31:0] expect_data = hop == 0 ? REVISION : PART_REVISION;
     ring_reset_assert();
     repeat (4) @(posedge ring_clk);
     ring_reset_release();
     // The release lands after a rising edge; the frame is seen at edge N
     repeat (cycles_after - 1) @(negedge ring_clk);
-    ring_access(0, 0, A_REVISION, 32'h0, came, rdata, done, error);
-    if (expect_back && !came)
-      fail($sformatf("frame in ring cycle %0d after reset got no answer", cycles_after));
-    if (!expect_back && came)
-      fail($sformatf("frame in ring cycle %0d after reset was answered", cycles_after));
-    if (came && (rdata !== REVISION || done !== 1'b1 || error !== 1'b0))
-      fail($sformatf("frame after ring reset answered %08h done %b error %b", rdata, done, error));
+    ring_access(0, hop, addr, 32'h0, came, rdata, done, error);
+    if (outcome == 1 && !came)
+      fail($sformatf("frame to hop %0d in ring cycle %0d after reset got no answer", hop, cycles_after));
+    if (outcome == 0 && came)
+      fail($sformatf("frame to hop %0d in ring cycle %0d after reset was answered", hop, cycles_after));
+    if (came && (rdata !== expect_data || done !== 1'b1 || error !== 1'b0))
+      fail($sformatf("frame to hop %0d after ring reset answered %08h done %b error %b", hop, rdata, done, error));
+    if (outcome == 2)
+      $display("frame to hop %0d in ring cycle %0d after reset %0s", hop, cycles_after, came ? "taken" : "discarded");
     repeat (RING_TIMEOUT) @(posedge ring_clk);
   endtask
 
@@ -1243,10 +1253,15 @@ module mcr_tb;
     check_top_counters();
 
     // Frames around the end of a ring reset
-    ring_probe_discard(1, 0);
-    ring_probe_discard(4, 0);
-    ring_probe_discard(5, 1);
-    ring_probe_discard(7, 1);
+    ring_probe_discard(1, 0, 0);
+    ring_probe_discard(2, 3, 0);
+    ring_probe_discard(3, 0, 0);
+    ring_probe_discard(3, 4, 0);
+    ring_probe_discard(4, 0, 2);
+    ring_probe_discard(4, 4, 2);
+    ring_probe_discard(5, 0, 1);
+    ring_probe_discard(5, 4, 1);
+    ring_probe_discard(7, 2, 1);
 
     // A frame during a ring reset is discarded
     begin
@@ -1451,6 +1466,9 @@ module mcr_tb;
     logic [63:0] new_map;
     int step = 1;
     int span;
+    real window_ns = 4.0 * ring_ns + 8.0 * clk_ns;
+    real refused_latest;
+    real taken_earliest;
     logic [31:0] old_thresh;
     logic [31:0] new_thresh;
     void'($value$plusargs("step=%d", step));
@@ -1476,11 +1494,15 @@ module mcr_tb;
     for (int offset = 0; offset < span; offset += step) begin
       new_thresh = 32'h0203_0405 + 32'(offset % 5);
       core_reset_during(1, 2, link_addr(18, O_THRESH), new_thresh, offset, came, rdata, error);
+      if (came && error === 1'b1 && rdata !== 32'h0 && rdata !== new_thresh)
+        fail($sformatf("offset %0d: refused THRESH write echoed %08h", offset, rdata));
+      if (came && error === 1'b0 && rdata !== new_thresh)
+        fail($sformatf("offset %0d: THRESH write echoed %08h", offset, rdata));
+      // Refused means never performed, and a performed write is then
+      // cleared by the reset, so the register holds its reset value
       link_read(18, O_THRESH, rdata);
-      if (error === 1'b1 && rdata !== 32'h0a0a_0a0a)
-        fail($sformatf("offset %0d: refused THRESH write was performed (%08h)", offset, rdata));
-      if (rdata !== 32'h0a0a_0a0a && rdata !== new_thresh)
-        fail($sformatf("offset %0d: THRESH reads %08h", offset, rdata));
+      if (rdata !== 32'h0a0a_0a0a)
+        fail($sformatf("offset %0d: THRESH reads %08h after the reset (error %b)", offset, rdata, error));
       model.thresh[18] = rdata;
     end
 
@@ -1494,7 +1516,58 @@ module mcr_tb;
       core_reset_during(0, 3, link_addr(40, O_THRESH), 32'h0, offset, came, rdata, error);
       if (came && error === 1'b0 && rdata !== 32'h0a0a_0a0a)
         fail($sformatf("offset %0d: THRESH read %08h without the error flag", offset, rdata));
+      if (came && error === 1'b1 && rdata !== 32'h0)
+        fail($sformatf("offset %0d: refused THRESH read returned %08h", offset, rdata));
     end
+
+    // Accesses just after a core reset ends: refused and not performed
+    // inside the window of section 8.1, performed after it
+    refused_latest = -1.0;
+    taken_earliest = -1.0;
+    for (int delay = 0; delay < span; delay += step) begin
+      bit write;
+      int hop;
+      logic done;
+      realtime arrival;
+      write = (delay / step) % 2 == 0;
+      hop = (delay / step) % 3 == 2 ? 0 : 2;
+      new_thresh = 32'h0102_0304 + 32'(delay % 6);
+      core_reset_pulse(core_reset_cycles());
+      repeat (delay) @(posedge clk);
+      if (hop == 0)
+        ring_access(0, 0, A_REVISION, 32'h0, came, rdata, done, error);
+      else
+        ring_access(write, 2, link_addr(18, O_THRESH), new_thresh, came, rdata, done, error);
+      arrival = ring_entered_ns + real'(hop) * ring_ns - core_rose_ns;
+      if (!came || done !== 1'b1) begin
+        fail($sformatf("access %0.1f ns after core reset: came %0b done %b", arrival, came, done));
+        continue;
+      end
+      if (error === 1'b1 && arrival > refused_latest) refused_latest = arrival;
+      if (error === 1'b0 && (taken_earliest < 0.0 || arrival < taken_earliest)) taken_earliest = arrival;
+      if (error === 1'b1 && arrival >= window_ns)
+        fail($sformatf("access %0.1f ns after core reset refused, window %0.1f ns", arrival, window_ns));
+      if (error === 1'b1 && rdata !== 32'h0 && !(write && hop == 2 && rdata === new_thresh))
+        fail($sformatf("access %0.1f ns after core reset refused with data %08h", arrival, rdata));
+      if (error === 1'b0) begin
+        if (hop == 0 && rdata !== REVISION)
+          fail($sformatf("REVISION read %0.1f ns after core reset gave %08h", arrival, rdata));
+        if (hop == 2 && !write && rdata !== 32'h0a0a_0a0a)
+          fail($sformatf("THRESH read %0.1f ns after core reset gave %08h", arrival, rdata));
+        if (hop == 2 && write && rdata !== new_thresh)
+          fail($sformatf("THRESH write %0.1f ns after core reset echoed %08h", arrival, rdata));
+      end
+      if (hop == 2 && write) begin
+        link_read(18, O_THRESH, rdata);
+        if (error === 1'b0 && rdata !== new_thresh)
+          fail($sformatf("THRESH write %0.1f ns after core reset answered but reads %08h", arrival, rdata));
+        if (error === 1'b1 && rdata !== 32'h0a0a_0a0a)
+          fail($sformatf("THRESH write %0.1f ns after core reset refused but reads %08h", arrival, rdata));
+        model.thresh[18] = rdata;
+      end
+    end
+    $display("after core reset: latest refused access %0.1f ns, earliest taken %0.1f ns, window %0.1f ns",
+             refused_latest, taken_earliest, window_ns);
 
     // Ring reset during a transfer: lost, or performed wholly
     old_thresh = 32'h0a0a_0a0a;
