@@ -67,3 +67,40 @@ there. It fails when a hunk is rejected or applies only with an offset or
 fuzz. ``make rev2-synth`` runs the partition's synthesis on that copy into
 ``build/rev2/synth``. The patch is made with ``diff -ruN a/rtl b/rtl`` from
 an edited copy of the frozen RTL and is applied with ``patch -p1``.
+
+5 Layout
+========
+
+The failover partition is laid out by the partition's own rules and
+scripts. ``make REV=failover TARGET`` points them at the patched copy and
+at ``build/mcr_part-failover``, and the base targets and folders are not
+touched. The targets in the table below run it that way.
+
+=============================== ==========================================
+Target                          Result
+=============================== ==========================================
+``rev2-synth-part``             netlist of the patched RTL
+``rev2-floorplan-part``         outline, queue macros, pins and taps
+``rev2-place-part``             scan swap, power grid, placement, chains
+``rev2-cts-part``               clock tree
+``rev2-route-part``             routed layout
+``rev2-finish-part``            SPEF, DEF, netlist, GDS, floorplan check
+``rev2-abstract-part``          LEF and one Liberty view a corner
+``rev2-check-floorplan-part``   floorplan check of the placed layout
+``rev2-floorplan-compare``      floorplan compared with the base's
+``rev2-part``                   every partition target above
+``rev2-final-top``              base top timed and merged with the failover
+                                partition, in ``build/mcr_top-failover``
+=============================== ==========================================
+
+The floorplan comparison writes both floorplans as DEF and compares the
+die, rows, tracks, every pin shape and every fixed cell (queue macros,
+taps and end caps). Both revisions are signed off with a frozen table
+whose start is the base floorplan without its unplaced standard cells
+(``build/mcr_part/1_floorplan_fixed.def``), holding pins, pin order,
+outline and the placement of those cells.
+
+The top keeps its RTL, floorplan and routed layout. ``rev2-final-top``
+copies the base's routed checkpoint, redoes the last stage against the
+failover partition's views, which times the top again, and merges its
+GDS with the failover partition's.

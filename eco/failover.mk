@@ -34,3 +34,66 @@ rev2-synth: rev2-rtl
 	env DESIGN=mcr_part SYNTH_DIR=$(REV2_BUILD)/synth RTL_FILES="$(REV2_PART_RTL)" \
 	  SYNTH_LIB_FILES="$(PART_SYNTH_LIBS)" SYNTH_SDC=$(PART_SDC) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	  $(call synthesize,$(REV2_BUILD)/synth/synth.log)
+
+# ----------------------------------------------------------------------
+# Failover partition layout
+# ----------------------------------------------------------------------
+
+# Each target runs the partition's own rules with REV=failover, which
+# points them at the patched RTL and build/mcr_part-failover
+REV2_PART_BUILD := $(BUILD)/mcr_part-failover
+BASE_PART_BUILD := $(BUILD)/mcr_part
+REV2_PART_MAKE  := $(MAKE) --no-print-directory REV=failover
+
+REV2_PART_TARGETS := synth-part floorplan-part pdn-part place-part cts-part route-part finish-part \
+                     abstract-part check-floorplan-part
+
+.PHONY: $(addprefix rev2-,$(REV2_PART_TARGETS)) rev2-part rev2-floorplan-compare
+
+$(addprefix rev2-,$(REV2_PART_TARGETS)): rev2-%: rev2-rtl
+	@$(REV2_PART_MAKE) $*
+
+rev2-part: rev2-rtl
+	@$(REV2_PART_MAKE) finish-part abstract-part check-floorplan-part $(REV2_BUILD)/floorplan_compare.rpt
+
+# ----------------------------------------------------------------------
+# Floorplan against the base
+# ----------------------------------------------------------------------
+
+# The stages write no DEF of the floorplan. The frozen comparison of
+# sign-off starts from one without the unplaced standard cells, since
+# only the macros, taps, pins and outline are held.
+$(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.odb eco/write_def.tcl
+	@mkdir -p $(dir $@)logs
+	@env INPUT_DB=$< OUTPUT_DEF=$@ $(call layout,eco/write_def.tcl,$(dir $@)logs/1_floorplan_def.log)
+
+$(BUILD)/%/1_floorplan_fixed.def: $(BUILD)/%/1_floorplan.odb eco/write_def.tcl
+	@mkdir -p $(dir $@)logs
+	@env INPUT_DB=$< OUTPUT_DEF=$@ UNPLACED_OUT=1 $(call layout,eco/write_def.tcl,$(dir $@)logs/1_floorplan_fixed_def.log)
+
+# Both revisions are signed off against the base floorplan
+finish-part: $(BASE_PART_BUILD)/1_floorplan_fixed.def
+
+$(REV2_BUILD)/floorplan_compare.rpt: $(BASE_PART_BUILD)/1_floorplan.def $(REV2_PART_BUILD)/1_floorplan.def \
+                                     eco/compare_floorplan.sh
+	@eco/compare_floorplan.sh $(BASE_PART_BUILD)/1_floorplan.def $(REV2_PART_BUILD)/1_floorplan.def $@
+
+rev2-floorplan-compare: rev2-rtl
+	@$(REV2_PART_MAKE) $(REV2_BUILD)/floorplan_compare.rpt
+
+# ----------------------------------------------------------------------
+# Failover top
+# ----------------------------------------------------------------------
+
+# The top keeps its routed base layout. Its last stage is redone in a
+# folder of its own against the failover partition's views, which times
+# it again, and the GDS merge takes the failover partition's GDS.
+REV2_TOP_BUILD := $(BUILD)/mcr_top-failover
+BASE_TOP_BUILD := $(BUILD)/mcr_top
+
+.PHONY: rev2-final-top
+rev2-final-top: rev2-part
+	@mkdir -p $(REV2_TOP_BUILD)
+	@cmp -s $(BASE_TOP_BUILD)/10_route.odb $(REV2_TOP_BUILD)/10_route.odb || \
+	  cp $(BASE_TOP_BUILD)/10_route.odb $(REV2_TOP_BUILD)/10_route.odb
+	@$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) -o $(REV2_TOP_BUILD)/10_route.odb final-top

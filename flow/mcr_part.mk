@@ -8,6 +8,14 @@ PART_SDC   := constraints/mcr_part_func.sdc
 
 PART_RTL := rtl/mcr_pkg.sv $(filter-out rtl/mcr_pkg.sv rtl/mcr_top.sv $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
 
+# The failover revision (make REV=failover) takes the patched copy of the
+# RTL into a folder of its own and changes nothing else, so that its
+# outline, pins and macros come from the same scripts and settings
+ifeq ($(REV),failover)
+PART_BUILD := $(BUILD)/mcr_part-failover
+PART_RTL   := $(patsubst rtl/%,$(BUILD)/rev2/rtl/%,$(PART_RTL))
+endif
+
 PART_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 PART_MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
 
