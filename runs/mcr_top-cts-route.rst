@@ -48,21 +48,22 @@ directly. Their four clock pins (25 fF each) made the ICGx1 output take about
 the gate.
 
 The table below gives the clock arrivals at SS on the final extracted layout
-(mean of early and late).
+of run 11 (mean of early and late).
 
 ============================= ========= ========= ========= =========
 Point                         min (ps)  mean (ps) max (ps)  count
 ============================= ========= ========= ========= =========
-partition clk pins            162.7     163.1     163.6     4
-top registers (clk)           356.3     381.9     408.1     2,377
-table macro clock pins        356.3     358.3     360.2     4
+partition clk pins            156.4     157.5     158.7     4
+top registers (clk)           349.2     382.8     401.1     2,377
+table macro clock pins        349.2     351.8     354.4     4
 ============================= ========= ========= ========= =========
 
-The top's registers lie 219 ps after the partitions' clk pins. With the
-partition's own registers at 200 to 227 ps behind its pin (its final
-insertion report), the flat clk spread is about 356 to 408 ps, inside the
+The top's registers lie 225 ps after the partitions' clk pins. The second
+partition layout reports its own registers at 202.6 to 219.2 ps (mean 210.9)
+behind its pin, 7 ps less than the 218 ps of the first, to which the top was
+balanced. The flat clk spread is then about 349 to 401 ps, inside the
 specification's 595 ps insertion and 100 ps skew. This is the sum of two
-reports, not a flat timing run. The table macros lead the registers by 22 ps,
+reports, not a flat timing run. The table macros lead the registers by 31 ps,
 not the 40 ps aimed at, because a BUFx4 stage is 20 to 25 ps at SS.
 
 3 Repair and routing
@@ -105,7 +106,8 @@ reserve left by the layer adjustments) and none over the physical tracks.
 The table below gives the decisive runs. Runs 1 to 3 used the stand-in
 partition, whose FF view was at first its SS view (run 2 reads its copy arcs at
 FF for that reason) and then that view scaled by 0.64, the trunk's FF to SS
-ratio. Runs 4 to 10 used the routed partition's abstract.
+ratio. Runs 4 to 10 used the partition's first routed abstract and run 11
+its second.
 
 === ========================================== ============ ======== ======== ==============
 Run Change                                     Stage        WNS (ps) Hold(ps) Result
@@ -120,6 +122,7 @@ Run Change                                     Stage        WNS (ps) Hold(ps) Re
 8   shift hold stage, scan buffers kept        final        +33.8    +2.6     0 markers
 9   scan ports given 400 ps in func            final        -101.8   +6.8     scan_out[39]
 10  scan ports given 200 ps in func            final        +14.6    +7.8     0 markers
+11  second partition abstract, same flow       final        +59.5    +5.6     0 markers
 === ========================================== ============ ======== ======== ==============
 
 Runs 5 and 6 give the timing at global route. In run 9 the path from
@@ -127,19 +130,21 @@ u_part3's scan_out pin to the west edge took 975 ps against 873 ps, so the
 functional scan budget was set to 200 ps, as the comment in the functional
 constraints derives.
 
-The final layout (run 10) gives the figures in the table below.
+Run 11 rebuilt the top from the floorplan on the partition's second routed
+abstract, with no change to the top's files. Its final
+layout gives the figures in the table below.
 
 ============================== =================================
 Item                           Final
 ============================== =================================
-setup, func, SS                +14.6 ps, TNS 0
-hold, func and shift, FF       +7.8 ps
-setup, shift, SS               +4,394 ps
+setup, func, SS                +59.5 ps, TNS 0
+hold, func and shift, FF       +5.6 ps
+setup, shift, SS               +4,450 ps
 router markers                 0 (check_drc on the final layout)
-design area                    80,763 um2 (46% of the core)
-logic cells                    24,599, of which 2,065 SLVT (8.4%)
+design area                    80,712 um2 (46% of the core)
+logic cells                    24,343, of which 1,866 SLVT (7.7%)
 equivalence with the RTL       EQUIVALENT (exit 0), scan_en = 0
-sign-off slack, both modes     PASS 45 of 45, setup +24.1, hold +6.7 ps
+sign-off slack, both modes     PASS, setup +63.7, hold +7.5 ps
 sign-off electrical            PASS 13 of 13
 sign-off clocks                PASS 16 of 16
 sign-off placement, grid       PASS 4 of 4, 7 of 7
@@ -149,13 +154,14 @@ sign-off antenna               N/A, the kit has no antenna rules
 
 The sign-off figures come from ``signoff run --only`` with those groups on the
 final DEF, which extracts the layout afresh and times the partitions by their
-Liberty views, not flat. It reads 3,062.5 um2 of standard cells and 471,000 um
-of signal wire.
+Liberty views, not flat. Slack and electrical were run on run 11. The clocks,
+placement, grid, macros and routing groups were run on run 10 only, where
+they read 3,062.5 um2 of standard cells and 471,000 um of signal wire.
 
-The worst setup path is copy_ready[4] into u_part1 at +14.6 ps. The copy
-outputs have +236 ps at SS, ingress inputs +130 ps, the partitions' status
-into the merge +322 ps and the spine gate's enable +122 ps. Of the logic
-cells, about 9,400 are repeaters that repair put on the 240 um issue and
+In run 11 the worst setup path is copy_ready[10] into u_part1 at +59.5 ps.
+The copy outputs have +259 ps at SS, ingress inputs +104 ps, the partitions'
+status into the merge +326 ps and the spine gate's enable +147 ps. In run 10
+copy_ready bound at +14.6 ps. Of the logic cells, about 9,400 are repeaters that repair put on the 240 um issue and
 status buses and on the scan and ring wires, and 4,059 are port buffers.
 
 5 Copy port margin

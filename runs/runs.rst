@@ -33,4 +33,5 @@ top rows off the port edges        mcr_top  final     +25.9  0        +9.1  0   
 top shift hold stage               mcr_top  final     +33.8  0        +2.6  0        0   81,132     mcr_top-cts-route
 top scan ports 400 ps in func      mcr_top  final     -101.8 -438     +6.8  0        0   80,851     mcr_top-cts-route
 top scan ports 200 ps in func      mcr_top  final     +14.6  0        +7.8  0        0   80,763     mcr_top-cts-route
+top second partition abstract      mcr_top  final     +59.5  0        +5.6  0        0   80,712     mcr_top-cts-route
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
