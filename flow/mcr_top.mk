@@ -36,15 +36,15 @@ TOP_HOOK ?= $(wildcard tools/mcr_top_hooks.tcl)
 TOP_COMMON := $(TOP_LEVEL)/settings.tcl $(TOP_LEVEL)/load.tcl $(TOP_SDC) tools/tools.mk $(TOP_HOOK) \
               $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
 
-# The shared stage scripts take the level's files through these
-top_shared_env = DESIGN=mcr_top BUILD_DIR=$(TOP_BUILD) LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
+# The common stage scripts take the level's files through these
+top_common_env = DESIGN=mcr_top BUILD_DIR=$(TOP_BUILD) LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
                  MACRO_LEFS="$(TOP_TABLE_LEF) $(PART_LEF)" \
                  SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_SLOW)" \
                  FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_FAST)"
 
-# $(call top_shared_stage,SCRIPT,INPUT_DB,NAME)
-top_shared_stage = echo "mcr_top: $(3)" && mkdir -p $(TOP_BUILD)/logs && \
-                   env $(top_env) $(top_shared_env) INPUT_DB=$(2) \
+# $(call top_common_stage,SCRIPT,INPUT_DB,NAME)
+top_common_stage = echo "mcr_top: $(3)" && mkdir -p $(TOP_BUILD)/logs && \
+                   env $(top_env) $(top_common_env) INPUT_DB=$(2) \
                    $(call layout,$(1),$(TOP_BUILD)/logs/$(3).log) && \
                    $(call log_gate,$(TOP_BUILD)/logs/$(3).log)
 
@@ -85,7 +85,7 @@ $(TOP_BUILD)/stamps/scan_swap: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) flow/common/read.tcl flow/common/scan_swap.tcl
 
 $(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/scan_swap $(TOP_BUILD)/1_floorplan.odb
-	@$(call top_shared_stage,flow/common/scan_swap.tcl,$(TOP_BUILD)/1_floorplan.odb,scan_swap)
+	@$(call top_common_stage,flow/common/scan_swap.tcl,$(TOP_BUILD)/1_floorplan.odb,scan_swap)
 
 $(TOP_BUILD)/stamps/pins: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/pins.tcl
@@ -114,7 +114,7 @@ $(TOP_BUILD)/stamps/stitch: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) flow/common/read.tcl flow/common/scan_stitch.tcl
 
 $(TOP_BUILD)/5_stitched.odb: $(TOP_BUILD)/stamps/stitch $(TOP_BUILD)/4_global.odb
-	@$(call top_shared_stage,flow/common/scan_stitch.tcl,$(TOP_BUILD)/4_global.odb,stitch)
+	@$(call top_common_stage,flow/common/scan_stitch.tcl,$(TOP_BUILD)/4_global.odb,stitch)
 
 $(TOP_BUILD)/stamps/place: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) $(TOP_LEVEL)/place.tcl

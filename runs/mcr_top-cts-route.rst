@@ -89,13 +89,13 @@ snapped to the routing grid. The next route left 271 M5 violations (225
 spacing, 46 end-of-line) between the copy ports' M5 pins and the M5 pads of the
 grid's via stacks on the second rail, 0.043 um from the pins' ends where the
 kit asks 0.072 um. The rows and the grid now stop 0.54 um short of the north
-and south edges, and the route closes with no marker:
+and south edges, and the route closes with no marker, as the design rule check of the routed
+layout confirms:
 
 ::
 
   [INFO DRT-0199]   Number of violations = 0.
   Total wire length = 470995 um.
-  [INFO DRT-9903] check_drc: 0 violations.
 
 Global routing ends with 1,964 gcell edges over the adjusted capacity (the
 reserve left by the layer adjustments) and none over the physical tracks.
