@@ -2,17 +2,20 @@
 # mcr_top.toml    Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/mcr_top.limits.toml"
-design  = "design.json"
+include  = ["signoff/mcr_top.limits.toml", "signoff/variants/mcr_top-$variant.toml"]
+name     = "mcr_top$suffix"
+design   = "$top_design"
 patience = 3
 
+# The base revision by default; -D variant=failover takes the base top
+# against the failover partition, as its variant file names
 [vars]
-part_views = "build/mcr_part/abstract"
+variant = "base"
 
 [files]
 synth = "build/mcr_top/synth/mcr_top.v"
-def   = "build/mcr_top/final.def"
-gds   = "build/mcr_top/final.gds"
+def   = "$top_build/final.def"
+gds   = "$top_build/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -25,6 +28,23 @@ sdc  = ["constraints/mcr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/mcr_top_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+
+# Scan ports in the functional mode, and every port while shifting
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -43,7 +63,7 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "mcr_part"
 lef  = "$part_views/mcr_part.lef"
-gds  = "build/mcr_part/final.gds"
+gds  = "$part_build/final.gds"
 lib  = { slow = "$part_views/mcr_part_slow.lib", typical = "$part_views/mcr_part_typical.lib", fast = "$part_views/mcr_part_fast.lib" }
 
 # ----------------------------------------------------------------------
