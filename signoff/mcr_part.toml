@@ -2,14 +2,30 @@
 # mcr_part.toml    Sign-off configuration of the partition
 # ----------------------------------------------------------------------
 
-include = "signoff/mcr_part.limits.toml"
-design  = "designs/mcr_part.json"
+include  = ["signoff/mcr_part.limits.toml", "signoff/variants/mcr_part-$variant.toml"]
+name     = "mcr_part$suffix"
+design   = "designs/mcr_part$suffix.json"
 patience = 3
 
+# The base revision by default; -D variant=failover takes the failover
+# revision's build and design, named in its variant file
+[vars]
+variant = "base"
+
 [files]
-synth = "build/mcr_part/synth/mcr_part.v"
-def   = "build/mcr_part/final.def"
-gds   = "build/mcr_part/final.gds"
+synth = "$part_build/synth/mcr_part.v"
+def   = "$part_build/final.def"
+gds   = "$part_build/final.gds"
+
+# ----------------------------------------------------------------------
+# Frozen floorplan
+# ----------------------------------------------------------------------
+
+# Both revisions keep the base floorplan's outline, pins, queue macros
+# and taps
+[frozen]
+start = "build/mcr_part/1_floorplan_fixed.def"
+keep  = ["pins", "pin_order", "outline", "placement"]
 
 # ----------------------------------------------------------------------
 # Modes
