@@ -91,6 +91,8 @@ Target                          Result
 ``rev2-part``                   every partition target above
 ``rev2-final-top``              base top timed and merged with the failover
                                 partition, in ``build/mcr_top-failover``
+``rev2-own-signoff``            own sign-off scripts on both failover levels,
+                                in ``build/rev2/own``
 =============================== ==========================================
 
 The floorplan comparison writes both floorplans as DEF and compares the

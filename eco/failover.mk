@@ -94,6 +94,18 @@ BASE_TOP_BUILD := $(BUILD)/mcr_top
 .PHONY: rev2-final-top
 rev2-final-top: rev2-part
 	@mkdir -p $(REV2_TOP_BUILD)
-	@cmp -s $(BASE_TOP_BUILD)/10_route.odb $(REV2_TOP_BUILD)/10_route.odb || \
-	  cp $(BASE_TOP_BUILD)/10_route.odb $(REV2_TOP_BUILD)/10_route.odb
+	@for file in 10_route.odb scan_chains.txt; do \
+	  cmp -s $(BASE_TOP_BUILD)/$$file $(REV2_TOP_BUILD)/$$file || cp $(BASE_TOP_BUILD)/$$file $(REV2_TOP_BUILD)/$$file; \
+	done
 	@$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) -o $(REV2_TOP_BUILD)/10_route.odb final-top
+
+# ----------------------------------------------------------------------
+# Own sign-off scripts
+# ----------------------------------------------------------------------
+
+# The own scripts on the failover netlists, in a folder of their own
+REV2_OWN_BUILD := $(REV2_BUILD)/own
+
+.PHONY: rev2-own-signoff
+rev2-own-signoff: rev2-final-top
+	@$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) OWN_BUILD=$(REV2_OWN_BUILD) own-signoff
