@@ -71,9 +71,42 @@ lib  = { slow = "$part_views/mcr_part_slow.lib", typical = "$part_views/mcr_part
 # ----------------------------------------------------------------------
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "asynchronous core reset pin, asserted at once and released after two clk edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+reason = "asynchronous ring reset pin, asserted at once and released after two ring_clk edges"
+
+[[crossing]]
+scheme = "other"
+from   = ["ring_rst_n"]
+to     = ["node_ring_rst_n", "part_ring_rst_n", "ring_out_rst_n"]
+reason = "the synchroniser's test-mode bypass, held off by test_mode in the functional mode; these registers take the synchronised reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+reason = "the core reset is synchronised into ring_clk, so that the ring side answers an access with the error flag"
+
+[[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.*"]
-reason = "request, acknowledge and core reset between ring_clk and clk"
+from   = ["u_ring_node.ring_request", "u_ring_node.core_ack"]
+reason = "four-phase request and acknowledge of a ring access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.held_write", "u_ring_node.held_addr", "u_ring_node.held_data"]
+reason = "access fields held from the request until the acknowledge, taken on the synchronised request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_rdata"]
+reason = "read data held from the done pulse until the next request, taken on the synchronised acknowledge"
 
 # ----------------------------------------------------------------------
 # Scan
