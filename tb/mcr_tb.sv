@@ -968,6 +968,11 @@ module mcr_tb;
     link_check(63, O_THRESH);
     link_check(62, O_THRESH);
 
+    // Every link's own THRESH
+    for (int n = 0; n < LINKS; n++)
+      link_write(n, O_THRESH, {8'(n % 10 + 1), 8'(n % 7 + 2), 8'((n + 4) % 9 + 1), 8'(n % 10 + 1)});
+    for (int n = 0; n < LINKS; n++) link_check(n, O_THRESH);
+
     // Other registers of the map
     for (int p = 1; p <= PARTS; p++) begin
       ring_check(p, A_PART_REVISION);
@@ -1059,6 +1064,23 @@ module mcr_tb;
     drain();
     check_top_counters();
     for (int n = 0; n < LINKS; n += 3) check_link_counters(n);
+
+    // Lossy drops on every link, both classes
+    for (int n = 0; n < LINKS; n++)
+      link_write(n, O_THRESH, {8'(n % 4 + 2), 8'(n % 3 + 1), 8'h0a, 8'h0a});
+    all_ready(1);
+    for (int i = 0; i < 24; i++) send(i % 2, 23, 2 + (i / 2) % 2);
+    send_wait();
+    wait_cycles(100);
+    drain();
+    for (int n = 0; n < LINKS; n++) begin
+      link_read(n, O_DROP2, value);
+      model.check_drops(n, 2, int'(value));
+      if (value == 0) fail($sformatf("link %0d: no class 2 drop counted", n));
+      link_read(n, O_DROP3, value);
+      model.check_drops(n, 3, int'(value));
+      if (value == 0) fail($sformatf("link %0d: no class 3 drop counted", n));
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -1108,6 +1130,8 @@ module mcr_tb;
     end
     drain();
     check_top_counters();
+    ring_write(0, A_CELLS, 32'h1234_5678);
+    ring_check(0, A_CELLS);
 
     // Table single errors in every data bit of both halves
     program_group(300, 64'h5a5a_5a5a_a5a5_a5a5);
@@ -1151,9 +1175,11 @@ module mcr_tb;
     check_group(301);
     check_top_counters();
 
-    // Queue single errors in every codeword bit
-    program_group(310, links_of(0, 17, 38, 63));
-    for (int b = 0; b < CODE_W; b++) begin
+    // Queue single errors in every codeword bit, on every link, and a few
+    // more so that each count passes 64
+    program_group(310, '1);
+    for (int k = 0; k < CODE_W + 4; k++) begin
+      int b = k % CODE_W;
       ring_write(0, b < 32 ? A_CW_FLIP0 : A_CW_FLIP1, 32'(1) << (b % 32));
       ring_check(0, A_CW_FLIP0);
       ring_check(0, A_CW_FLIP1);
@@ -1167,12 +1193,13 @@ module mcr_tb;
     check_link_counters(17);
     check_link_counters(38);
     check_link_counters(63);
-    check_link_counters(1);
+    for (int n = 0; n < LINKS; n++) link_check(n, O_ECC_SEC);
 
-    // Queue double errors: not sent, counted on every targeted link
-    program_group(311, links_of(2, 30, 45, 60));
-    for (int i = 0; i < 8; i++) begin
-      case (i % 3)
+    // Queue double errors: not sent, counted on every link, past 64
+    program_group(311, '1);
+    for (int k = 0; k < 34; k++) begin
+      int i = k % 8;
+      case ((k + k / 8) % 3)
         0: ring_write(0, A_CW_FLIP0, (32'(1) << i) | (32'(1) << (i + 9)));
         1: ring_write(0, A_CW_FLIP1, (32'(1) << (i * 3)) | 32'h8000_0000);
         default: begin
@@ -1192,7 +1219,7 @@ module mcr_tb;
     check_link_counters(30);
     check_link_counters(45);
     check_link_counters(60);
-    check_link_counters(3);
+    for (int n = 0; n < LINKS; n++) link_check(n, O_ECC_DED);
     link_write(45, O_ECC_DED, 32'h0);
     link_write(38, O_ECC_SEC, 32'h0);
     link_check(45, O_ECC_DED);

@@ -30,12 +30,12 @@ rtl=${RTL_DIR:-rtl}
   echo tb/mcr_tb.sv
 } > "$build/files.f"
 
-# OPT_FAST=-O0 builds in about a minute in place of eight, and runs about
-# five times slower
-make_flags=()
-if [ -n "${OPT_FAST:-}" ]; then make_flags=(-MAKEFLAGS "OPT_FAST=$OPT_FAST"); fi
+# OPT_FAST=-O0 builds in about a minute where -O1 takes six, and runs
+# about five times slower
+opt=${OPT_FAST:--O1}
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module mcr_tb -f "$build/files.f" -Mdir "$build/obj" -j 4 "${make_flags[@]}" \
+  --top-module mcr_tb -f "$build/files.f" -Mdir "$build/obj" -j 4 \
+  -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=-O1" \
   -o mcr_tb > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 # One run per line of tb/tests, each with the core clock period last
