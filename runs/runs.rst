@@ -34,4 +34,7 @@ top shift hold stage               mcr_top  final     +33.8  0        +2.6  0   
 top scan ports 400 ps in func      mcr_top  final     -101.8 -438     +6.8  0        0   80,851     mcr_top-cts-route
 top scan ports 200 ps in func      mcr_top  final     +14.6  0        +7.8  0        0   80,763     mcr_top-cts-route
 top second partition abstract      mcr_top  final     +59.5  0        +5.6  0        0   80,712     mcr_top-cts-route
+failover partition                 mcr_part placement +66.2  0        -13.4 --       --  9,275      mcr_part-failover
+failover partition                 mcr_part final     +91.5  0        +6.8  10       0   9,534      mcr_part-failover
+top on the failover partition      mcr_top  final     +10.9  0        +5.6  --       0   80,712     mcr_part-failover
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
