@@ -83,10 +83,14 @@ ci:
 	@echo "$$(grep -c '^PASS' $(CI_LOG)) passed, $$(grep -c '^FAIL' $(CI_LOG)) failed"
 	@! grep -q '^FAIL' $(CI_LOG)
 
-# Lock, design, bench, coverage and mutants of both levels
+# Lock, design, bench, coverage and mutants of both levels. The lists sit
+# in variables, since a comma would split the arguments of a call.
+TOP_FUNCTION  := lock,design,bench,coverage,mutants
+PART_FUNCTION := lock,design,coverage,mutants
+
 ci-function:
-	@$(call ci_step,signoff-top-function,signoff run signoff/mcr_top.toml --only lock,design,bench,coverage,mutants $(CI_CHECK)/top)
-	@$(call ci_step,signoff-part-function,signoff run signoff/mcr_part.toml --only lock,design,coverage,mutants $(CI_CHECK)/part)
+	@$(call ci_step,signoff-top-function,signoff run signoff/mcr_top.toml --only $(TOP_FUNCTION) $(CI_CHECK)/top)
+	@$(call ci_step,signoff-part-function,signoff run signoff/mcr_part.toml --only $(PART_FUNCTION) $(CI_CHECK)/part)
 
 # The partition through global placement, its gates and the equivalence run
 ci-layout:
