@@ -70,15 +70,16 @@ include flow/mcr_part.mk
 # empties the folder that it writes to.
 
 CI_LOG   := $(BUILD)/ci/steps.txt
-CI_CHECK := -j 8 --out $(BUILD)/ci
+CI_CHECK := -j 7 --out $(BUILD)/ci
 
 # $(call ci_step,NAME,COMMAND)
 ci_step = if $(2); then echo "PASS $(1)" >> $(CI_LOG); else echo "FAIL $(1)" >> $(CI_LOG); fi
 
-.PHONY: ci ci-function ci-layout ci-early ci-own
+.PHONY: ci ci-layout ci-early ci-own
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	-@$(MAKE) --no-print-directory ci-function ci-layout ci-early ci-own
+	-@$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-part
+	-@$(MAKE) --no-print-directory ci-layout ci-early ci-own
 	@cat $(CI_LOG)
 	@echo "$$(grep -c '^PASS' $(CI_LOG)) passed, $$(grep -c '^FAIL' $(CI_LOG)) failed"
 	@! grep -q '^FAIL' $(CI_LOG)
@@ -88,8 +89,12 @@ ci:
 TOP_FUNCTION  := lock,design,bench,coverage,mutants
 PART_FUNCTION := lock,design,coverage,mutants
 
-ci-function:
+# The two levels run side by side, each on half the machine
+.PHONY: ci-function-top ci-function-part
+ci-function-top:
 	@$(call ci_step,signoff-top-function,signoff run signoff/mcr_top.toml --only $(TOP_FUNCTION) $(CI_CHECK)/top)
+
+ci-function-part:
 	@$(call ci_step,signoff-part-function,signoff run signoff/mcr_part.toml --only $(PART_FUNCTION) $(CI_CHECK)/part)
 
 # The partition through global placement, its gates and the equivalence run
