@@ -162,6 +162,11 @@ handoff: finish-part abstract-part final-top
 	cp $(TOP_SDC) $(TOP_SHIFT) $(HANDOFF)/mcr_top/
 	@ls -l $(HANDOFF)/*
 
+# The README's picture, made from the merged top GDS
+.PHONY: readme-picture
+readme-picture: $(TOP_BUILD)/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< doc/images/mcr_top.png 960
+
 FORCE:
 
 # ----------------------------------------------------------------------
