@@ -173,7 +173,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/11_final.odb $(TOP_LEVEL)/gds.py $(PART_GDS
 	klayout -zz -r $(TOP_LEVEL)/gds.py -rd def=$(TOP_BUILD)/final.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd tech_lef=$(abspath $(TECH_LEF)) \
 	  -rd lefs="$(abspath $(CELL_LEFS) $(TOP_TABLE_LEF) $(PART_LEF))" \
-	  -rd gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds) $(abspath $(PART_GDS))" \
+	  -rd gds="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)" \
+	  -rd blocks="$(abspath $(PART_GDS))" \
 	  -rd empty="fakeram7_* fakeregfile_* $(if $(PART_GDS),,mcr_part)" \
 	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 

@@ -12,6 +12,7 @@ tech_file = globals()["tech"]
 tech_lef = globals()["tech_lef"]
 lef_files = globals()["lefs"].split()
 gds_files = globals()["gds"].split()
+block_files = globals().get("blocks", "").split()
 empty_pattern = re.compile("|".join(globals()["empty"].split()).replace("*", ".*") or "^$")
 
 # ----------------------------------------------------------------------
@@ -37,6 +38,15 @@ for cell in layout.each_cell():
 for path in gds_files:
     print(f"gds: reading {path}")
     layout.read(path)
+
+# A block's GDS brings its own copies of the kit's cells and of vias that
+# the top shares. Read as they are, those shapes were added a second time
+# to the cells already loaded, so the block's copy replaces the cell.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in block_files:
+    print(f"gds: reading block {path}")
+    layout.read(path, block_options)
 
 # ----------------------------------------------------------------------
 # Cells left without a layout
