@@ -16,6 +16,7 @@ TOP_RTL := rtl/mcr_pkg.sv $(filter-out rtl/mcr_pkg.sv $(PART_ONLY_RTL),$(sort $(
 PART_LEF      ?= $(PART_BUILD)/abstract/mcr_part.lef
 PART_LIB_SLOW ?= $(PART_BUILD)/abstract/mcr_part_slow.lib
 PART_LIB_FAST ?= $(PART_BUILD)/abstract/mcr_part_fast.lib
+PART_LIB_TYP  ?= $(PART_BUILD)/abstract/mcr_part_typical.lib
 
 TOP_TABLE_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 TOP_TABLE_LIB := $(LIB_DIR)/fakeram7_2048x39.lib
@@ -40,11 +41,12 @@ TOP_COMMON := $(TOP_LEVEL)/settings.tcl $(TOP_LEVEL)/load.tcl $(TOP_SDC) tools/t
 top_common_env = DESIGN=mcr_top BUILD_DIR=$(TOP_BUILD) LEVEL_DIR=$(TOP_LEVEL) SDC_FILE=$(TOP_SDC) \
                  MACRO_LEFS="$(TOP_TABLE_LEF) $(PART_LEF)" \
                  SLOW_LIBS="$(SLOW_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_SLOW)" \
-                 FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_FAST)"
+                 FAST_LIBS="$(FAST_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_FAST)" \
+                 TYPICAL_LIBS="$(TYP_CELL_LIBS) $(TOP_TABLE_LIB) $(PART_LIB_TYP)"
 
-# $(call top_common_stage,SCRIPT,INPUT_DB,NAME)
+# $(call top_common_stage,SCRIPT,INPUT_DB,NAME[,MORE_ENV])
 top_common_stage = echo "mcr_top: $(3)" && mkdir -p $(TOP_BUILD)/logs && \
-                   env $(top_env) $(top_common_env) INPUT_DB=$(2) \
+                   env $(top_env) $(top_common_env) INPUT_DB=$(2) $(4) \
                    $(call layout,$(1),$(TOP_BUILD)/logs/$(3).log) && \
                    $(call log_gate,$(TOP_BUILD)/logs/$(3).log)
 
@@ -190,7 +192,7 @@ $(TOP_BUILD)/6_placed.png: $(TOP_BUILD)/6_placed.odb $(TOP_LEVEL)/picture.tcl
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: synth-top floorplan-top pdn-top place-top trunk-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top pdn-top place-top trunk-top cts-top route-top final-top abstract-top
 
 synth-top:     $(TOP_BUILD)/synth/mcr_top.v
 floorplan-top: $(TOP_BUILD)/2_pins.odb
@@ -200,6 +202,25 @@ trunk-top:     $(TOP_BUILD)/7_trunk.odb
 cts-top:       $(TOP_BUILD)/8_cts.odb
 route-top:     $(TOP_BUILD)/10_route.odb
 final-top:     $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.png $(TOP_BUILD)/reports/shift.rpt
+abstract-top:  $(foreach corner,slow typical fast,$(TOP_BUILD)/abstract/mcr_top_$(corner).lib) \
+               $(TOP_BUILD)/abstract/mcr_top.lef
+
+# ----------------------------------------------------------------------
+# Abstract for the chip
+# ----------------------------------------------------------------------
+
+# One corner a session, from constraints without the port driver, whose
+# delay would otherwise be counted into every arc of the views
+$(TOP_BUILD)/abstract/mcr_top_views.sdc: $(TOP_SDC)
+	@mkdir -p $(dir $@)
+	@grep -v 'set_driving_cell' $< > $@
+
+$(TOP_BUILD)/abstract/mcr_top_%.lib: $(TOP_BUILD)/11_final.odb $(TOP_BUILD)/abstract/mcr_top_views.sdc \
+                                     flow/common/abstract.tcl $(TOP_COMMON)
+	@$(call top_common_stage,flow/common/abstract.tcl,$(TOP_BUILD)/11_final.odb,abstract_$*,CLOCK_TREE_BUILT=1 \
+	  CORNERS=$* SDC_FILE=$(TOP_BUILD)/abstract/mcr_top_views.sdc $(if $(filter slow,$*),WRITE_LEF=1))
+
+$(TOP_BUILD)/abstract/mcr_top.lef: $(TOP_BUILD)/abstract/mcr_top_slow.lib
 
 # ----------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL
