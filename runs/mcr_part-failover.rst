@@ -1,0 +1,151 @@
+..
+   ----------------------------------------------------------------------
+   mcr_part-failover.rst    Failover partition layout and sign-off
+   ----------------------------------------------------------------------
+
+=======================================
+mcr_part-failover: layout and sign-off
+=======================================
+
+1 Result
+========
+
+The failover partition was built from the patched RTL with the base's
+scripts and settings (``make rev2-part``), and the base top was timed again
+against its views and merged with its GDS (``make rev2-final-top``). The
+flow's own figures of both revisions are given in the table below. Timing is
+setup at the slow corner and hold at the fast corner on the extracted SPEF.
+
+============================== ====================== ======================
+Figure                         Base                   Failover
+============================== ====================== ======================
+Synthesized netlist            28,322 cells,          33,555 cells,
+                               6,197 registers        6,938 registers
+Utilisation, netlist           49.5% (7,710 um2)      53.5% (8,323 um2)
+Utilisation, routed layout     57%                    60.7%
+Setup WNS / TNS, routed        +61.1 ps / 0           +91.5 ps / 0
+Hold WNS, routed               +6.8 ps                +6.8 ps
+Hold buffers (tree, route)     1,421 + 529            1,723 + 720
+Insertion, registers           202.6 to 219.2 ps      199.0 to 234.9 ps
+Insertion, queue macros        mean 201.4 ps          mean 208.6 ps
+Gcells over capacity           3                      10
+Detailed route violations      0                      0
+Scan chains                    8 x 759 to 761, 111    8 x 849 to 854, 111
+Top setup / hold (own views)   +59.5 ps / +5.6 ps     +10.9 ps / +5.6 ps
+Top sign-off setup / hold      not run here           +12.4 ps / +5.8 ps
+============================== ====================== ======================
+
+The floorplan of the failover partition equals the base's. The comparison
+of both floorplan DEFs (``make rev2-floorplan-compare``) found the die, the
+1,103 rows, the tracks, all 1,241 pin shapes and all 2,716 fixed cells
+(queue macros, taps and end caps) equal, and the abstract LEFs of both
+revisions are identical. The floorplan check passes every item on the placed
+and on the finished layout, with the netlist at 53.5% against the 55% limit.
+The placed netlist was proved equivalent to the patched RTL with scan_en
+held at 0.
+
+The top kept its routed base layout, since its slack against the failover
+views stayed positive. Its worst setup path moved from
+``u_part1/copy_ready[10]`` (+59.5 ps) to ``u_part1/scan_in[3]`` in the
+functional mode (+10.9 ps), which is timed against the failover view's
+arcs at that pin. Why that arc grew was not analysed.
+
+2 Own sign-off scripts
+======================
+
+The own scripts were run on both failover levels with
+``make rev2-own-signoff``. Their results are given in the table below.
+
+============================== ==================================== ======
+Check                          Figure                               Result
+============================== ==================================== ======
+Scan shift, partition          9 of 9 chains                        pass
+Scan shift, top                41 of 41 chains                      pass
+SLVT share                     0% partition, 7.67% top, 1.01% all   pass
+Idle power, u_part0, slow      14.95% of full load (limit 15%)      pass
+Idle power, u_part0, typical   12.17%                               pass
+Flat timing, partition         setup +91.5 ps, hold +6.9 ps         pass
+Flat timing, top               setup +31.5 ps, hold +6.9 ps         pass
+Flat clock, top                insertion 430.8 ps, skew 51.3 ps     pass
+============================== ==================================== ======
+
+Note that the idle power run takes the base testbench (``tb/mcr_tb.sv``),
+which leaves every down flag clear, so the failover muxes see no activity
+of their own in it. The margin to the idle limit is 0.05 points.
+
+3 Sign-off
+==========
+
+The whole sign-off run (``signoff run signoff/mcr_part.toml -D
+variant=failover -j 4``) could not start. The command stops before any
+check with this line, because the project now holds two lists of open
+items::
+
+   SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+
+The checks were therefore run in groups with ``--only`` on the same
+layout, and their verdicts are given in the table below.
+
+============== ============================================== ==========
+Check          Figure or reason                               Result
+============== ============================================== ==========
+lock           2 of 2 items                                   pass
+design         the failover bench (build/tb-rev2) is missing  error
+placement      4 of 4                                         pass
+size           33,539 synthesized cells                       pass
+structure      7 of 7                                         pass
+frozen         pins, pin order, outline and placement kept    pass
+grid           7 of 7                                         pass
+routing        6 of 6                                         pass
+parasitics     3 of 3                                         pass
+electrical     13 of 13                                       pass
+slack          setup +93.7 ps (SS), hold +6.9 ps (FF)         pass
+corners        11 of 11                                       pass
+clocks         latency 215.5 ps, skew 36.0 ps                 pass
+sdc            21 of 21                                       pass
+constrained    19 of 19                                       pass
+exceptions     3 of 3                                         pass
+macros         7 of 7                                         pass
+crossings      108 crossings, 7 of 7 items                    pass
+equiv          6 of 6, scan_en and test_mode at 0             pass
+rtl            7 of 7, 100 of 24,237 points on random runs    pass
+lvs            7 of 7, no device extraction in the kit        pass
+drc            0 violations, 36 of 180 windows                pass
+antenna        the kit has no antenna rules                   n/a
+ir             needs the bench's workload                     error
+bench          needs the failover bench                       not run
+coverage       needs the failover bench                       not run
+mutants        needs the failover bench                       not run
+gatesim        needs the failover bench                       not run
+power          needs the bench's workload                     not run
+record         no row in runs/signoff.csv                     not run
+============== ============================================== ==========
+
+The first crossings run failed on 33 crossings from the ring node's
+``core_refused``, which only this revision keeps. The flag is written with
+the read data at the done pulse and read on the synchronised acknowledge,
+so it was listed as a qualified crossing in the failover variant file, and
+the check then passed.
+
+The frozen check first failed on 28,322 standard cells, which the floorplan
+DEF lists as unplaced at 0, 0. The start is now written without unplaced
+cells, and both the base and the failover layout pass it.
+
+4 Open
+======
+
+* No whole sign-off run has been made, so there is no verdict. The two
+  lists of open items must become one before the command runs at all.
+* The failover bench has not landed. The design JSONs name its copy
+  (``build/tb-rev2/tb/mcr_tb.sv``), and bench, coverage, mutants, gatesim,
+  power and ir wait for it. The model and run list must then be taken from
+  the bench's copy.
+* The base run on the same bench shows two gatesim misses in
+  test=crossing and 80% of mutants caught, which the failover run can be
+  expected to repeat.
+* The top was checked with ``--only`` for slack, clocks, electrical,
+  corners and parasitics on the failover views, and passed. Its levels
+  check needs a passing failover partition run. No whole top run was made.
+* Idle power rests on the base bench and passes by 0.05 points.
+* Figures that touch the queue macros rest on their typical-only view with a
+  10% derate and are estimates.
