@@ -37,4 +37,5 @@ top second partition abstract      mcr_top  final     +59.5  0        +5.6  0   
 failover partition                 mcr_part placement +66.2  0        -13.4 --       --  9,275      mcr_part-failover
 failover partition                 mcr_part final     +91.5  0        +6.8  10       0   9,534      mcr_part-failover
 top on the failover partition      mcr_top  final     +10.9  0        +5.6  --       0   80,712     mcr_part-failover
+top GDS merged over shared cells   mcr_top  final     --     --       --    --       --  80,712     mcr_top-ir-wells
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
