@@ -137,7 +137,9 @@ software relies on.
      - moderate
      - The core side leaves reset with its reset flag set and takes no
        request until the ring side has lowered it, so a pending access is
-       never executed. ``rst_n`` lasts at least 4 ``ring_clk`` cycles.
+       never executed. ``rst_n`` lasts at least 4 ``ring_clk`` cycles. An
+       acknowledge that crossed before the reset is answered normally with
+       its data, because the read data register has no reset.
      - bench run test=crossing (core reset in each cycle of a transfer)
    * - DR-12
      - Link 9 is stalled with two class-3 copies prefetched when a class-0
@@ -160,19 +162,23 @@ software relies on.
      - The top's IR run loads no current at the four partitions, because
        their abstracts carry no power, so the top's figure is far too low.
      - serious
-     - Each partition's supply pins are loaded with its own measured
-       full-load power, cells and 16 x 1.2 mW of macros. The sign-off
-       command's default for a hardened block uses that block's own run. Open
-       until the top's run confirms it.
-     - signoff IR check of mcr_top (open)
+     - Each partition is loaded with its own run's measured power (47.81 mW,
+       cells and 16 queue macros). The sign-off command does so, but takes
+       that current in at one node at the partition's centre and reads 6.3%.
+       An own drop check that spreads it along the partition's M6 straps and
+       feeds the grid from M9 bumps reads 1.21% on VDD and 2.02% on VSS
+       against 2.0%. Open.
+     - signoff IR check of mcr_top and the own drop check (make ir-top),
+       both open
    * - DR-15
      - The clock insertion estimate contradicted the plan's own wire delays:
        from the port to the farthest partition pin is 385 to 530 um, more
        than the 60 ps allowed for it.
      - serious
      - ``clk`` enters on the north edge at the centre line, with a buffered
-       trunk on upper metal measured at the top's placement. The partition
-       gets at most 250 ps of insertion.
+       trunk on upper metal. The routed trunk reaches the partition pins in
+       157 ps at SS, the partitions add 211 ps, and the flat timing reads
+       434 ps of insertion at most and 47 ps of skew.
      - timing of the top's trunk after its clock tree, and the own flat
        timing script
    * - DR-16
