@@ -356,8 +356,9 @@ ends is taken once ``ready`` is high, and is not lost.
 ``ring_rst_n`` must stay low for at least four ``ring_clk`` cycles, with both
 clocks running. The ring domain of every node is cleared and a frame in flight
 is lost. ``ring_out_valid`` is low while the ring domain is in reset. Cell
-traffic goes on unchanged. A write whose core side had already started may be
-performed. After the reset, software sends frames only from the fifth
+traffic goes on unchanged. An access that the ring reset cuts is either lost
+or performed as it was sent, never as another access, and its answer is
+lost. After the reset, software sends frames only from the fifth
 ``ring_clk`` cycle after ``ring_rst_n`` rises (section 7.1).
 
 8.3 Both resets

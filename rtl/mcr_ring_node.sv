@@ -107,18 +107,11 @@ module mcr_ring_node
     if (!ring_rst_n) begin
       ring_state   <= RING_IDLE;
       ring_request <= 1'b0;
-      held_write   <= 1'b0;
-      held_addr    <= '0;
-      held_data    <= '0;
     end else begin
       case (ring_state)
         RING_IDLE: begin
-          if (owned) begin
+          if (owned)
             ring_state <= RING_START;
-            held_write <= in_write;
-            held_addr  <= in_addr;
-            held_data  <= in_data;
-          end
         end
         RING_START: begin
           if (answer)
@@ -136,6 +129,17 @@ module mcr_ring_node
         end
         default: ring_state <= RING_IDLE;
       endcase
+    end
+  end
+
+  // No ring reset on the access fields: a request edge already in the
+  // synchronizer when the ring reset strikes is still taken by the core
+  // side, which must then see the access that was sent, not a read of 0
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && ring_state == RING_IDLE && owned) begin
+      held_write <= in_write;
+      held_addr  <= in_addr;
+      held_data  <= in_data;
     end
   end
 
