@@ -1197,7 +1197,7 @@ module mcr_tb;
 
     // Queue double errors: not sent, counted on every link, past 64
     program_group(311, '1);
-    for (int k = 0; k < 34; k++) begin
+    for (int k = 0; k < 66; k++) begin
       int i = k % 8;
       case ((k + k / 8) % 3)
         0: ring_write(0, A_CW_FLIP0, (32'(1) << i) | (32'(1) << (i + 9)));
