@@ -77,14 +77,16 @@ of their own in it. The margin to the idle limit is 0.05 points.
 ==========
 
 The whole sign-off run (``signoff run signoff/mcr_part.toml -D
-variant=failover -j 4``) could not start. The command stops before any
-check with this line, because the project now holds two lists of open
-items::
+variant=failover -j 4``) took 12 minutes and ended as follows::
 
-   SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+   SIGNOFF FAIL mcr_part-failover (not signed off): 21 passed; failed: design, bench, coverage, gatesim, power, ir; open: mutants, record; not applicable: antenna, rebuilt, levels, goals, faults
 
-The checks were therefore run in groups with ``--only`` on the same
-layout, and their verdicts are given in the table below.
+Every failed check stops at the same line, because the failover bench has
+not landed::
+
+   error run: the design's bench: there is no file build/tb-rev2/tb/mcr_tb.sv
+
+The verdicts of that run are given in the table below.
 
 ============== ============================================== ==========
 Check          Figure or reason                               Result
@@ -112,13 +114,13 @@ rtl            7 of 7, 100 of 24,237 points on random runs    pass
 lvs            7 of 7, no device extraction in the kit        pass
 drc            0 violations, 36 of 180 windows                pass
 antenna        the kit has no antenna rules                   n/a
+bench          the failover bench is missing                  error
+coverage       the failover bench is missing                  error
+gatesim        the failover bench is missing                  error
+power          needs the bench's workload                     error
 ir             needs the bench's workload                     error
-bench          needs the failover bench                       not run
-coverage       needs the failover bench                       not run
-mutants        needs the failover bench                       not run
-gatesim        needs the failover bench                       not run
-power          needs the bench's workload                     not run
-record         no row in runs/signoff.csv                     not run
+mutants        the failover bench is missing                  open
+record         no row in runs/signoff.csv                     open
 ============== ============================================== ==========
 
 The first crossings run failed on 33 crossings from the ring node's
@@ -134,8 +136,6 @@ cells, and both the base and the failover layout pass it.
 4 Open
 ======
 
-* No whole sign-off run has been made, so there is no verdict. The two
-  lists of open items must become one before the command runs at all.
 * The failover bench has not landed. The design JSONs name its copy
   (``build/tb-rev2/tb/mcr_tb.sv``), and bench, coverage, mutants, gatesim,
   power and ir wait for it. The model and run list must then be taken from
