@@ -140,7 +140,7 @@ cells, and both the base and the failover layout pass it.
   (``build/tb-rev2/tb/mcr_tb.sv``), and bench, coverage, mutants, gatesim,
   power and ir wait for it. The model and run list must then be taken from
   the bench's copy.
-* The base run on the same bench shows two gatesim misses in
+* The base partition's own run shows two gatesim misses in
   test=crossing and 80% of mutants caught, which the failover run can be
   expected to repeat.
 * The top was checked with ``--only`` for slack, clocks, electrical,
