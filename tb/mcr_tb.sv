@@ -1596,7 +1596,15 @@ module mcr_tb;
     $display("after core reset: latest refused access %0.1f ns, earliest taken %0.1f ns, window %0.1f ns",
              refused_latest, taken_earliest, window_ns);
 
-    // Ring reset during a transfer: lost, or performed wholly
+    // Ring reset during a transfer: lost, or performed wholly, and never
+    // as another access. Group 0 holds a double error in both halves and
+    // link 32 sits at address 0 of its node, so a stray access to address
+    // 0 shows in TBL_DED or in link 32's THRESH.
+    ring_write(0, A_TBL_FLIP0, 32'h0000_0011);
+    ring_write(0, A_TBL_FLIP1, 32'h0300_0000);
+    program_group(0, 64'h0f0f_0000_0000_f0f0);
+    link_write(32, O_THRESH, 32'h0607_0809);
+    check_top_counters();
     old_thresh = 32'h0a0a_0a0a;
     for (int offset = 0; offset < span; offset += step) begin
       new_thresh = 32'h0101_0101 * 32'(1 + offset % 9);
@@ -1646,6 +1654,7 @@ module mcr_tb;
     drain();
     check_top_counters();
     check_link_counters(33);
+    link_check(32, O_THRESH);
   endtask
 
   // ----------------------------------------------------------------------
