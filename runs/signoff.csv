@@ -1,0 +1,22 @@
+name,figure,value
+mcr_part,bench_cells_per_kcycle,1000
+mcr_part,bench_cycles,7004
+mcr_part,bench_first_copy_cycles,11
+mcr_part,bench_full_end_ns,2586.65
+mcr_part,bench_full_start_ns,1643.65
+mcr_part,bench_idle_end_ns,3863.94
+mcr_part,bench_idle_start_ns,2920.94
+mcr_part,bench_link_copies_per_kcycle,1000
+mcr_part,cell_area_um2,4971.05
+mcr_part,core_area_um2,15569
+mcr_part,die_area_um2,15929.3
+mcr_part,excepted_endpoints,288
+mcr_part,exceptions,12
+mcr_part,hold_slack_ns,0.009
+mcr_part,max_delays_ns,10.943
+mcr_part,period_ns,0.943
+mcr_part,power_mw,47.7574
+mcr_part,setup_slack_ns,0.043256
+mcr_part,synth_cells,28222
+mcr_part,timed_endpoints,29460
+mcr_part,wire_length_um,204565
