@@ -1,0 +1,696 @@
+diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
+--- a/model/mcr_model.sv
++++ b/model/mcr_model.sv
+@@ -30,7 +30,7 @@
+   localparam logic [3:0] O_REDIRECTS = 4'h9;
+ 
+   localparam logic [15:0] A_PART_REVISION = 16'h0100;
+-  localparam logic [31:0] PART_REVISION   = 32'h4d50_0001;
++  localparam logic [31:0] PART_REVISION   = 32'h4d50_0002;
+ 
+   // ----------------------------------------------------------------------
+   // Helpers
+@@ -63,6 +63,14 @@
+   endfunction
+ 
+   // ----------------------------------------------------------------------
++  // Failover route: the queue that each link's copies go to
++  // ----------------------------------------------------------------------
++
++  class mcr_route;
++    int target[LINKS];
++  endclass
++
++  // ----------------------------------------------------------------------
+   // One accepted record
+   // ----------------------------------------------------------------------
+ 
+@@ -72,6 +80,8 @@
+     logic [56:0]     desc;
+     int              cls;
+     logic [63:0]     candidates[$];
++    logic [63:0]     bitmaps[$];
++    mcr_route        routes[$];
+     logic [63:0]     delivered;
+     int              code_errors;
+     longint          accept_cycle;
+@@ -80,12 +90,15 @@
+     bit              zombie;
+   endclass
+ 
+-  // One expected copy on one link
++  // One expected copy on one link, with the links of the cell that it
++  // stands for: certainly (low) and possibly (high)
+   class mcr_copy;
+-    mcr_cell record;
+-    int      link;
+-    int      bypassed;
+-    bit      maybe;
++    mcr_cell     record;
++    int          link;
++    int          bypassed;
++    bit          maybe;
++    logic [63:0] named_low;
++    logic [63:0] named_high;
+   endclass
+ 
+   // ----------------------------------------------------------------------
+@@ -125,6 +138,16 @@
+     int              outstanding[LINKS][CLASSES];
+     int              outstanding_maybe[LINKS][CLASSES];
+ 
++    // Failover registers and routes, with a second route while a
++    // FAILOVER write is in flight
++    logic [31:0]     failover[LINKS];
++    mcr_route        route;
++    mcr_route        route_next;
++    bit              route_pending;
++    int              redirects[LINKS];
++    int              redirects_maybe[LINKS];
++    logic [63:0]     named_scratch[LINKS];
++
+     // Expected copies, by link, class and feed
+     mcr_copy         pending[LINKS*CLASSES*2][$];
+     mcr_cell         cell_by_id[int];
+@@ -184,6 +207,16 @@
+       tbl_flip[1]  = '0;
+       cw_flip[0]   = '0;
+       cw_flip[1]   = '0;
++      route         = new();
++      route_next    = new();
++      route_pending = 0;
++      for (int n = 0; n < LINKS; n++) begin
++        failover[n]          = '0;
++        route.target[n]      = n;
++        route_next.target[n] = n;
++        redirects[n]         = 0;
++        redirects_maybe[n]   = 0;
++      end
+       for (int n = 0; n < LINKS; n++) begin
+         thresh[n]  = 32'h0a0a_0a0a;
+         ecc_sec[n] = 0;
+@@ -242,7 +275,7 @@
+       foreach (cell_by_id[id]) begin
+         mcr_cell record = cell_by_id[id];
+         if (!record.zombie && record.known_cycle < 0 && int'(record.desc[11:0]) == group)
+-          add_candidate(record, bitmap);
++          add_bitmap(record, bitmap);
+       end
+     endfunction
+ 
+@@ -310,6 +343,8 @@
+           O_DROP3:     return 0;
+           O_ECC_SEC:   data = 32'(ecc_sec[link]);
+           O_ECC_DED:   data = 32'(ecc_ded[link]);
++          O_FAILOVER:  data = failover[link];
++          O_REDIRECTS: return 0;
+           default:     data = '0;
+         endcase
+         return 1;
+@@ -317,6 +352,49 @@
+       return 1;
+     endfunction
+ 
++    // ----------------------------------------------------------------------
++    // Failover writes
++    // ----------------------------------------------------------------------
++
++    function int backup_of(int link, logic [31:0] value);
++      return (link / PART_LINKS) * PART_LINKS + int'(value[7:4]);
++    endfunction
++
++    // A write that sets the down flag must name another link that is up,
++    // and must not be for a link that a down link uses as its backup
++    function bit failover_refused(int link, logic [31:0] data);
++      int backup = backup_of(link, data);
++      int first = (link / PART_LINKS) * PART_LINKS;
++      if (!data[0]) return 0;
++      if (backup == link || failover[backup][0]) return 1;
++      for (int j = first; j < first + PART_LINKS; j++)
++        if (failover[j][0] && backup_of(j, failover[j]) == link) return 1;
++      return 0;
++    endfunction
++
++    function bit is_failover(int hop, logic [15:0] addr);
++      return hop >= 1 && hop <= PARTS && addr[15:8] == 0 && addr[3:0] == O_FAILOVER;
++    endfunction
++
++    function bit write_refused(int hop, logic [15:0] addr, logic [31:0] data);
++      if (!is_failover(hop, addr)) return 0;
++      return failover_refused((hop - 1) * PART_LINKS + int'(addr[7:4]), data);
++    endfunction
++
++    // The new route may serve every record still in flight
++    function void failover_write_begin(int hop, logic [15:0] addr, logic [31:0] data);
++      int link = (hop - 1) * PART_LINKS + int'(addr[7:4]);
++      route_next = new();
++      route_next.target = route.target;
++      route_next.target[link] = data[0] ? backup_of(link, data) : link;
++      route_pending = 1;
++      foreach (cell_by_id[id]) begin
++        mcr_cell record = cell_by_id[id];
++        if (!record.zombie && record.known_cycle < 0)
++          add_route(record, route_next);
++      end
++    endfunction
++
+     function void write_apply(int hop, logic [15:0] addr, logic [31:0] data);
+       if (hop == TOP_HOP) begin
+         if (addr < 16'h2000) begin
+@@ -352,6 +430,18 @@
+           O_DROP3:   begin missing[link][3] = 0; missing_maybe[link][3] = 0; could_fill[link][3] = 0; end
+           O_ECC_SEC: ecc_sec[link] = 0;
+           O_ECC_DED: ecc_ded[link] = 0;
++          O_FAILOVER: begin
++            failover[link] = {24'h0, data[7:4], 3'b000, data[0]};
++            route_next = new();
++            route_next.target = route.target;
++            route_next.target[link] = data[0] ? backup_of(link, data) : link;
++            route = route_next;
++            route_pending = 0;
++          end
++          O_REDIRECTS: begin
++            redirects[link]       = 0;
++            redirects_maybe[link] = 0;
++          end
+           default: ;
+         endcase
+       end
+@@ -368,6 +458,45 @@
+     // Accepted record
+     // ----------------------------------------------------------------------
+ 
++    // Links that the cell named map to the queues of a route
++    function void add_routed(mcr_cell record, logic [63:0] named, mcr_route path);
++      logic [63:0] bitmap = '0;
++      for (int n = 0; n < LINKS; n++) named_scratch[n] = '0;
++      for (int n = 0; n < LINKS; n++)
++        if (named[n]) begin
++          bitmap[path.target[n]] = 1'b1;
++          named_scratch[path.target[n]][n] = 1'b1;
++        end
++      add_candidate(record, bitmap);
++    endfunction
++
++    function void add_bitmap(mcr_cell record, logic [63:0] named);
++      foreach (record.bitmaps[i])
++        if (record.bitmaps[i] == named) return;
++      record.bitmaps.push_back(named);
++      foreach (record.routes[i]) add_routed(record, named, record.routes[i]);
++    endfunction
++
++    function void add_route(mcr_cell record, mcr_route path);
++      foreach (record.routes[i]) begin
++        bit same = 1;
++        for (int n = 0; n < LINKS; n++)
++          if (record.routes[i].target[n] != path.target[n]) same = 0;
++        if (same) return;
++      end
++      record.routes.push_back(path);
++      foreach (record.bitmaps[i]) add_routed(record, record.bitmaps[i], path);
++    endfunction
++
++    function void widen_named(mcr_cell record, int link);
++      int s = slot(link, record.cls, record.feed);
++      for (int i = 0; i < pending[s].size(); i++)
++        if (pending[s][i].record == record) begin
++          pending[s][i].named_low  &= named_scratch[link];
++          pending[s][i].named_high |= named_scratch[link];
++        end
++    endfunction
++
+     function void add_candidate(mcr_cell record, logic [63:0] bitmap);
+       logic [63:0] all_union = '0;
+       logic [63:0] all_common = '1;
+@@ -380,6 +509,8 @@
+             entry.link     = n;
+             entry.bypassed = 0;
+             entry.maybe    = 0;
++            entry.named_low  = named_scratch[n];
++            entry.named_high = named_scratch[n];
+             pending[slot(n, record.cls, record.feed)].push_back(entry);
+             record.copies_left++;
+             outstanding[n][record.cls]++;
+@@ -387,18 +518,25 @@
+         return;
+       end
+       foreach (record.candidates[i]) begin
+-        if (record.candidates[i] == bitmap) return;
++        if (record.candidates[i] == bitmap) begin
++          for (int n = 0; n < LINKS; n++)
++            if (bitmap[n]) widen_named(record, n);
++          return;
++        end
+         all_union  |= record.candidates[i];
+         all_common &= record.candidates[i];
+       end
+       record.candidates.push_back(bitmap);
+       for (int n = 0; n < LINKS; n++) begin
++        if (bitmap[n] && all_union[n]) widen_named(record, n);
+         if (bitmap[n] && !all_union[n]) begin
+           mcr_copy entry = new();
+           entry.record     = record;
+           entry.link     = n;
+           entry.bypassed = 0;
+           entry.maybe    = 1;
++          entry.named_low  = named_scratch[n];
++          entry.named_high = named_scratch[n];
+           insert_in_order(entry);
+           record.copies_left++;
+           outstanding[n][record.cls]++;
+@@ -450,14 +588,26 @@
+       cells++;
+ 
+       bitmap = lookup(group, 1);
+-      add_candidate(record, bitmap);
++      record.bitmaps.push_back(bitmap);
+       if (table_is_pending[group])
+-        add_candidate(record, table_pending[group]);
++        record.bitmaps.push_back(table_pending[group]);
++      record.routes.push_back(route);
++      if (route_pending)
++        record.routes.push_back(route_next);
++      foreach (record.bitmaps[i])
++        foreach (record.routes[j])
++          add_routed(record, record.bitmaps[i], record.routes[j]);
+ 
++      // A down link reports the full bits of its backup
+       for (int n = 0; n < LINKS; n++)
+-        for (int c = 0; c < CLASSES; c++)
+-          if (outstanding[n][c] >= thresh_floor[n][c])
++        for (int c = 0; c < CLASSES; c++) begin
++          int status_link = route.target[n];
++          if (outstanding[status_link][c] >= thresh_floor[status_link][c])
+             could_fill[n][c] = 1;
++          status_link = route_next.target[n];
++          if (route_pending && outstanding[status_link][c] >= thresh_floor[status_link][c])
++            could_fill[n][c] = 1;
++        end
+       if (record.copies_left == 0)
+         cell_by_id.delete(record.id);
+       return record;
+@@ -475,6 +625,25 @@
+         cell_by_id[id].known_cycle = cycle;
+     endfunction
+ 
++    // A lost lossy copy counts a drop at every link that it stood for
++    function void count_missing(mcr_copy entry, bit all_maybe);
++      int c = entry.record.cls;
++      for (int m = 0; m < LINKS; m++)
++        if (entry.named_high[m]) begin
++          if (!all_maybe && entry.named_low[m]) missing[m][c]++;
++          else missing_maybe[m][c]++;
++        end
++    endfunction
++
++    // A written copy counts a redirect at every other link that it stood for
++    function void count_redirects(mcr_copy entry, bit all_maybe);
++      for (int m = 0; m < LINKS; m++)
++        if (m != entry.link && entry.named_high[m]) begin
++          if (!all_maybe && entry.named_low[m]) redirects[m]++;
++          else redirects_maybe[m]++;
++        end
++    endfunction
++
+     function void drop_entry(mcr_copy entry, bit lost_ok, string why);
+       mcr_cell record = entry.record;
+       int n = entry.link;
+@@ -485,13 +654,14 @@
+       if (record.code_errors >= 2) begin
+         ecc_ded[n]++;
+         if (ecc_ded[n] > 16'hffff) ecc_ded[n] = 16'hffff;
++        count_redirects(entry, entry.maybe);
+       end
+       else if (entry.maybe) begin
+-        if (c >= 2) missing_maybe[n][c]++;
++        if (c >= 2) count_missing(entry, 1);
+         else prune(record, n, 0);
+       end
+       else if (c >= 2) begin
+-        missing[n][c]++;
++        count_missing(entry, 0);
+       end
+       else if (!lost_ok) begin
+         fail($sformatf("link %0d: class %0d copy of record %0d (feed %0d) lost %s",
+@@ -570,6 +740,7 @@
+           fail($sformatf("link %0d: %0d lower-class copies left ahead of readable class %0d record %0d",
+                          link, entry.bypassed, c, id));
+         outstanding[link][c]--;
++        count_redirects(entry, 0);
+         if (entry.maybe) begin
+           outstanding_maybe[link][c]--;
+           prune(record, link, 1);
+@@ -644,6 +815,16 @@
+       end
+     endfunction
+ 
++    // Redirect counter against the copies written for a down link
++    function void check_redirects(int link, int counted);
++      int low  = redirects[link];
++      int high = redirects[link] + redirects_maybe[link];
++      if (low > 16'hffff) low = 16'hffff;
++      if (high > 16'hffff) high = 16'hffff;
++      if (counted < low || counted > high)
++        fail($sformatf("link %0d: REDIRECTS reads %0d, expected %0d to %0d", link, counted, low, high));
++    endfunction
++
+     // Drop counter against the lossy copies that went missing
+     function void check_drops(int link, int cls, int counted);
+       int low  = missing[link][cls];
+diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
+--- a/tb/mcr_tb.sv
++++ b/tb/mcr_tb.sv
+@@ -540,17 +540,19 @@
+     logic done;
+     logic error;
+     bit table_half1 = write && hop == 0 && addr < 16'h2000 && addr[0];
++    bit refused = write && model.write_refused(hop, addr, data);
+     if (table_half1) model.table_write_begin(int'(addr[12:1]), data);
++    if (write && !refused && model.is_failover(hop, addr)) model.failover_write_begin(hop, addr, data);
+     ring_access(write, hop, addr, data, came, rdata, done, error);
+     if (!came) begin
+       fail($sformatf("ring %s hop %0d addr %04h never came back", write ? "write" : "read", hop, addr));
+       return;
+     end
+-    if (done !== (hop <= PARTS) || error !== 1'b0)
+-      fail($sformatf("ring hop %0d addr %04h answered done %b error %b", hop, addr, done, error));
+-    if ((write || hop > PARTS) && rdata !== data)
++    if (done !== (hop <= PARTS) || error !== refused)
++      fail($sformatf("ring hop %0d addr %04h data %08h answered done %b error %b", hop, addr, data, done, error));
++    if ((write || hop > PARTS) && !refused && rdata !== data)
+       fail($sformatf("ring write hop %0d addr %04h echoed %08h, sent %08h", hop, addr, rdata, data));
+-    if (write) model.write_apply(hop, addr, data);
++    if (write && !refused) model.write_apply(hop, addr, data);
+     if (table_half1) model.table_write_end(int'(addr[12:1]), data);
+   endtask
+ 
+@@ -1724,6 +1726,292 @@
+   endtask
+ 
+   // ----------------------------------------------------------------------
++  // Test: link failover
++  // ----------------------------------------------------------------------
++
++  function automatic logic [31:0] down_to(int backup);
++    return {24'h0, 4'(backup % PART_LINKS), 4'h1};
++  endfunction
++
++  task automatic failover_refusal(int link, logic [31:0] data);
++    bit came;
++    logic [31:0] rdata;
++    logic [31:0] previous;
++    logic done;
++    logic error;
++    if (!model.write_refused(1 + link / PART_LINKS, link_addr(link, O_FAILOVER), data))
++      fail($sformatf("bench: FAILOVER %08h for link %0d is not a refused write", data, link));
++    previous = model.failover[link];
++    ring_access(1, 1 + link / PART_LINKS, link_addr(link, O_FAILOVER), data, came, rdata, done, error);
++    if (!came || done !== 1'b1 || error !== 1'b1)
++      fail($sformatf("FAILOVER %08h for link %0d: came %0b done %b error %b", data, link, came, done, error));
++    link_read(link, O_FAILOVER, rdata);
++    if (rdata !== previous)
++      fail($sformatf("refused FAILOVER %08h for link %0d applied: reads %08h, was %08h", data, link, rdata, previous));
++  endtask
++
++  task automatic check_redirects(int link);
++    logic [31:0] value;
++    link_read(link, O_REDIRECTS, value);
++    model.check_redirects(link, int'(value));
++  endtask
++
++  // Occupancy of a stalled backup after each flag or backup change
++  task automatic failover_toggles(int link, int first, int second, int rounds, int backup_check);
++    for (int i = 0; i < rounds; i++) begin
++      link_write(link, O_FAILOVER, (i % 2 == 0) ? first : second);
++      wait_cycles(below(40));
++      check_occupancy_bound(backup_check);
++      check_occupancy_bound(link);
++    end
++  endtask
++
++  // Stall a link and leave its class-0 region one below the threshold
++  task automatic fill_below_threshold(int link, int group, int level);
++    logic [31:0] value;
++    ready_mode[link] = 1;
++    for (int i = 0; i < level - 1 + COMMIT_LIMIT; i++) send(0, group, 0);
++    send_wait();
++    wait_cycles(60);
++    check_occupancy_settled(link);
++    link_read(link, O_OCCUPANCY, value);
++    if (value[4:0] != 5'(level - 1))
++      fail($sformatf("link %0d: class-0 occupancy %0d, meant to be %0d", link, value[4:0], level - 1));
++  endtask
++
++  task automatic test_failover();
++    logic [31:0] value;
++    longint sent_before;
++    longint sent_backup;
++
++    // Partition revision
++    for (int p = 1; p <= PARTS; p++) begin
++      ring_read(p, A_PART_REVISION, value);
++      if (value !== 32'h4d50_0002) fail($sformatf("hop %0d: REVISION reads %08h", p, value));
++    end
++
++    program_group(80, links_of(3));
++    program_group(81, links_of(3, 5));
++    program_group(82, links_of(5));
++    program_group(83, links_of(3, 20, 40));
++    program_group(84, links_of(20));
++    program_group(85, links_of(3, 4, 5));
++    program_group(86, links_of(40, 47));
++    program_group(87, links_of(6));
++    program_group(88, links_of(3, 6));
++    program_group(89, links_of(10, 11));
++    program_group(90, '1);
++
++    // Redirect: a down link's copies reach its backup, once where both are named
++    link_write(3, O_FAILOVER, down_to(5));
++    link_write(40, O_FAILOVER, down_to(47));
++    link_check(3, O_FAILOVER);
++    link_check(40, O_FAILOVER);
++    sent_before = link_sent[3];
++    for (int i = 0; i < 48; i++) send(i % 2, 80 + i % 4, i % 4);
++    for (int i = 0; i < 8; i++) send(i % 2, 86, i % 2);
++    for (int i = 0; i < 4; i++) send(i % 2, 90, i % 4);
++    send_wait();
++    drain();
++    if (link_sent[3] != sent_before) fail("a down link sent copies");
++    check_redirects(3);
++    check_redirects(5);
++    check_redirects(40);
++    check_redirects(47);
++    link_read(3, O_REDIRECTS, value);
++    if (value != 40) fail($sformatf("link 3: REDIRECTS %0d after 40 redirected copies", value));
++    link_read(40, O_REDIRECTS, value);
++    if (value != 24) fail($sformatf("link 40: REDIRECTS %0d after 24 redirected copies", value));
++    for (int n = 0; n < LINKS; n += 5) check_redirects(n);
++    check_link_counters(5);
++    check_link_counters(47);
++    link_write(3, O_REDIRECTS, 32'h0);
++    link_check(3, O_FAILOVER);
++    check_redirects(3);
++
++    // Two down links share one backup
++    link_write(4, O_FAILOVER, down_to(5));
++    for (int i = 0; i < 12; i++) send(i % 2, 85, i % 4);
++    send_wait();
++    drain();
++    check_redirects(3);
++    check_redirects(4);
++    check_link_counters(5);
++    link_write(4, O_FAILOVER, 32'h0);
++
++    // Status follows the backup: lossy drops counted at the named link
++    link_write(5, O_THRESH, 32'h0a01_0a04);
++    ready_mode[5] = 1;
++    for (int i = 0; i < 12; i++) send(0, 82, 2);
++    send_wait();
++    wait_cycles(60);
++    for (int i = 0; i < 6; i++) send(1, 80, 2);
++    send_wait();
++    wait_cycles(60);
++    link_read(3, O_DROP2, value);
++    if (value != 6) fail($sformatf("link 3: DROP2 %0d after 6 copies to its full backup", value));
++
++    // Status follows the backup: a lossless cell for the down link is held
++    for (int i = 0; i < 4; i++) send(0, 82, 0);
++    send_wait();
++    wait_cycles(60);
++    check_occupancy_settled(5, 4'b0101);
++    send(0, 80, 0);
++    send(0, 84, 1);
++    send_wait();
++    sent_before = link_sent[20];
++    wait_cycles(200);
++    if (link_sent[20] != sent_before) fail("a cell passed a lossless cell held by a down link's backup");
++    ready_mode[5] = 0;
++    drain();
++    check_link_counters(3);
++    check_link_counters(5);
++    check_link_counters(20);
++
++    // A down link's own full region is no longer reported
++    link_write(3, O_FAILOVER, 32'h0);
++    link_write(3, O_THRESH, 32'h0a0a_0a03);
++    ready_mode[3] = 1;
++    for (int i = 0; i < 3 + COMMIT_LIMIT; i++) send(0, 80, 0);
++    send_wait();
++    wait_cycles(60);
++    check_occupancy_settled(3, 4'b0001);
++    link_write(3, O_FAILOVER, down_to(5));
++    sent_backup = link_sent[5];
++    send(0, 80, 0);
++    send(1, 84, 0);
++    send_wait();
++    wait_cycles(60);
++    if (link_sent[5] != sent_backup + 1) fail("a down link's own full region held its redirected copy");
++    ready_mode[3] = 0;
++    drain();
++    check_link_counters(3);
++    check_link_counters(5);
++
++    // Refused writes: never applied
++    link_write(7, O_FAILOVER, down_to(8));
++    failover_refusal(3, down_to(3));
++    failover_refusal(9, down_to(7));
++    failover_refusal(8, down_to(9));
++    failover_refusal(5, down_to(6));
++    failover_refusal(5, down_to(3));
++    failover_refusal(47, down_to(40));
++    link_write(8, O_FAILOVER, 32'h0000_0090);
++    link_check(8, O_FAILOVER);
++    link_write(7, O_FAILOVER, 32'h0);
++    link_write(8, O_FAILOVER, down_to(9));
++    link_write(8, O_FAILOVER, 32'h0);
++    for (int i = 0; i < 8; i++) send(i % 2, 80 + i % 2, i % 4);
++    send_wait();
++    drain();
++    check_redirects(3);
++    check_link_counters(5);
++
++    // Flag change while the slices are gated, then traffic at once
++    wait_cycles(400);
++    link_write(10, O_FAILOVER, down_to(11));
++    send(0, 89, 0);
++    send(1, 80, 1);
++    send_wait();
++    wait_cycles(400);
++    link_write(10, O_FAILOVER, 32'h0);
++    send(1, 89, 2);
++    send_wait();
++    wait_cycles(400);
++    link_write(3, O_FAILOVER, 32'h0);
++    send(0, 81, 3);
++    send_wait();
++    drain();
++    check_redirects(10);
++    check_redirects(3);
++    check_link_counters(11);
++
++    // Down flags toggled under full-rate class-0 traffic to the down link
++    // alone, its backup stalled one below its threshold: no copy judged on
++    // the link's own status may reach the backup
++    link_write(3, O_THRESH, 32'h0a0a_0a0a);
++    link_write(5, O_THRESH, 32'h0a0a_0a04);
++    fill_below_threshold(5, 82, 4);
++    for (int f = 0; f < 2; f++) begin
++      feed_groups[f] = '{80, 83, 84};
++      feed_class_weight[f] = '{1, 0, 0, 0};
++      feed_rate[f] = 100;
++      feed_change[f] = 0;
++      feed_on[f] = 1;
++    end
++    failover_toggles(3, down_to(5), 32'h0000_0050, 16, 5);
++    check_occupancy_settled(5);
++
++    // The same with the backup draining slowly and named too
++    for (int f = 0; f < 2; f++) feed_groups[f] = '{80, 81, 82, 83};
++    ready_mode[5] = 2;
++    ready_percent[5] = 15;
++    failover_toggles(3, down_to(5), 32'h0000_0050, 16, 5);
++    drain();
++    check_link_counters(3);
++    check_link_counters(5);
++    check_redirects(3);
++
++    // A down link's backup changed under full-rate class-0 traffic, the
++    // new backup stalled one below its threshold
++    link_write(6, O_THRESH, 32'h0a0a_0a04);
++    link_write(3, O_FAILOVER, down_to(4));
++    fill_below_threshold(6, 87, 4);
++    for (int f = 0; f < 2; f++) begin
++      feed_groups[f] = '{80, 83, 84};
++      feed_on[f] = 1;
++    end
++    failover_toggles(3, down_to(6), down_to(4), 16, 6);
++    check_occupancy_settled(6);
++    for (int f = 0; f < 2; f++) feed_groups[f] = '{80, 87, 88, 83};
++    ready_mode[6] = 2;
++    ready_percent[6] = 15;
++    failover_toggles(3, down_to(6), down_to(4), 16, 6);
++    drain();
++    check_link_counters(3);
++    check_link_counters(4);
++    check_link_counters(6);
++    check_redirects(3);
++
++    // Mixed classes while flags change at random, then a core reset
++    for (int f = 0; f < 2; f++) begin
++      feed_groups[f] = '{80, 81, 83, 85, 86, 88, 89, 90};
++      feed_class_weight[f] = '{2, 2, 1, 1};
++      feed_rate[f] = 80;
++      feed_on[f] = 1;
++    end
++    for (int n = 0; n < LINKS; n++) begin
++      ready_mode[n] = (n % 3 == 0) ? 2 : 0;
++      ready_percent[n] = 40;
++    end
++    for (int i = 0; i < 30; i++) begin
++      int link = (i % 3 == 0) ? 40 : (i % 3 == 1) ? 3 : 10;
++      int backup = (link == 40) ? 47 - below(3) : (link == 3) ? 4 + below(3) : 11;
++      link_write(link, O_FAILOVER, chance(60) ? down_to(backup) : 32'h0);
++      wait_cycles(below(100));
++    end
++    drain();
++    for (int n = 0; n < 16; n++) check_link_counters(n);
++    check_link_counters(40);
++    check_link_counters(45);
++    check_link_counters(46);
++    check_link_counters(47);
++    for (int n = 0; n < 16; n++) check_redirects(n);
++    check_redirects(40);
++    link_write(3, O_FAILOVER, down_to(5));
++    core_reset_pulse(core_reset_cycles());
++    wait_cycles(20);
++    link_check(3, O_FAILOVER);
++    check_redirects(3);
++    sent_before = link_sent[3];
++    send(0, 80, 0);
++    send_wait();
++    drain();
++    if (link_sent[3] != sent_before + 1) fail("link 3 still down after a core reset");
++    check_top_counters();
++  endtask
++
++  // ----------------------------------------------------------------------
+   // Test: random traffic
+   // ----------------------------------------------------------------------
+ 
+@@ -1830,6 +2118,7 @@
+       "crossing":   test_crossing();
+       "order":      test_order();
+       "random":     test_random();
++      "failover":   test_failover();
+       default:      fail($sformatf("no test named %s", test_name));
+     endcase
+     finish_run();
+diff -ruN a/tb/tests b/tb/tests
+--- a/tb/tests
++++ b/tb/tests
+@@ -10,3 +10,5 @@
+ +test=random +seed=1 +ring_ns=2 +cycles=30000
+ +test=random +seed=2 +ring_ns=2 +cycles=30000
+ +test=random +seed=3 +ring_ns=10
+++test=failover +ring_ns=2
+++test=failover +ring_ns=10 +seed=2
