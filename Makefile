@@ -59,6 +59,7 @@ include tools/tools.mk
 include flow/mcr_part.mk
 -include flow/mcr_top.mk
 -include eco/failover.mk
+-include eco/failover-tb.mk
 -include scripts/own.mk
 
 # ----------------------------------------------------------------------

@@ -52,7 +52,7 @@
       "build/rev2/rtl/mcr_table_ram.sv",
       "build/rev2/rtl/mcr_top.sv",
       "build/rev2/rtl/mcr_top_regs.sv",
-      "model/mcr_model.sv",
+      "build/tb-rev2/model/mcr_model.sv",
       "build/tb-rev2/tb/mcr_tb.sv"
     ],
     "inc": [],
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/mcr_model.sv",
+  "model": "build/tb-rev2/model/mcr_model.sv",
   "macros": [
     "fakeregfile_64x64"
   ],

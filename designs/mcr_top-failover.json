@@ -52,7 +52,7 @@
   "bench": {
     "top": "mcr_tb",
     "files": [
-      "model/mcr_model.sv",
+      "build/tb-rev2/model/mcr_model.sv",
       "build/tb-rev2/tb/mcr_tb.sv"
     ],
     "inc": [],
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/mcr_model.sv",
+  "model": "build/tb-rev2/model/mcr_model.sv",
   "macros": [
     "fakeram7_2048x39",
     "fakeregfile_64x64",
