@@ -41,19 +41,22 @@ software relies on.
      - serious
      - The remap uses the flag delayed by exactly the status-to-enqueue
        distance, so every copy is remapped by the flag value that its status
-       used (specification, section 13). Not built yet.
-     - failover bench run that toggles down flags under full-rate class-0
-       traffic with the backup stalled, asserting every region at or below 16
-       (failover test plan, specification section 13.1, not written yet)
+       used (specification, section 13). Built in the failover revision
+       with a delay of five cycles.
+     - failover bench run test=failover (down flags toggled under full-rate
+       class-0 traffic with the backup stalled one below its threshold);
+       copies of the revision with delays of 2, 4 and 6 fail it
    * - DR-2
      - Link 3 is down with backup 4 while link 4 is down with backup 5, or 3
        and 4 back each other up. Copies land in a queue that never drains, its
        status holds the merge head for good and all 64 links stop.
      - serious
      - A backup must be up and not the link itself. A ring write that breaks
-       this is answered with the error flag and not applied. Not built yet.
-     - failover bench run with rejected ring writes (failover test plan, not
-       written yet)
+       this is answered with the error flag and not applied. Built in the
+       failover revision.
+     - failover bench run test=failover (refused writes: a link as its own
+       backup, a down backup, a down flag on a backup); a copy without the
+       refusal fails it
    * - DR-3
      - At power-up slice 9 has nothing queued, so its root gate stays closed
        and the synchronous reset never reaches it. Its read and write pointers
@@ -155,9 +158,11 @@ software relies on.
        on link 4's status are written to link 5, whose region overflows.
      - serious
      - The backup number is delayed with the down flag, in the same
-       registers, outside the slice clock gates. Not built yet.
-     - failover bench run that changes a backup under full-rate traffic
-       (failover test plan, not written yet)
+       registers, outside the slice clock gates. Built in the failover
+       revision.
+     - failover bench run test=failover (a backup changed under full-rate
+       class-0 traffic with the new backup stalled near its threshold); a
+       copy with the backup delayed four cycles fails it
    * - DR-14
      - The top's IR run loads no current at the four partitions, because
        their abstracts carry no power, so the top's figure is far too low.
