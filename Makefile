@@ -151,17 +151,23 @@ signoff:
 # $(call signoff_step,NAME,COMMAND)
 signoff_step = if $(2); then echo "PASS $(1)" >> $(SIGNOFF_LOG); else echo "FAIL $(1)" >> $(SIGNOFF_LOG); fi
 
-# Views for the chip's integration, copied from the finished levels
+# Views for the chip's integration, copied from the finished levels of
+# both revisions
 HANDOFF := $(BUILD)/handoff
 
-handoff: finish-part abstract-part final-top
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mcr_part $(HANDOFF)/mcr_top
-	cp $(PART_BUILD)/final.gds $(PART_BUILD)/final.v $(PART_BUILD)/final.spef $(HANDOFF)/mcr_part/
-	cp $(PART_BUILD)/abstract/mcr_part.lef $(PART_BUILD)/abstract/mcr_part_*.lib $(HANDOFF)/mcr_part/
-	cp $(PART_SDC) constraints/mcr_part_shift.sdc $(HANDOFF)/mcr_part/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(HANDOFF)/mcr_top/
-	cp $(TOP_SDC) $(TOP_SHIFT) $(HANDOFF)/mcr_top/
-	@ls -l $(HANDOFF)/*
+# $(call handoff_level,PART_BUILD,TOP_BUILD,OUT)
+handoff_level = mkdir -p $(3)/mcr_part $(3)/mcr_top && \
+  cp $(1)/final.gds $(1)/final.v $(1)/final.spef $(1)/abstract/mcr_part.lef $(1)/abstract/mcr_part_*.lib $(3)/mcr_part/ && \
+  cp $(PART_SDC) constraints/mcr_part_shift.sdc $(3)/mcr_part/ && \
+  cp $(2)/final.gds $(2)/final.v $(2)/final.spef $(3)/mcr_top/ && \
+  cp $(TOP_SDC) $(TOP_SHIFT) $(3)/mcr_top/
+
+handoff: finish-part abstract-part final-top abstract-top rev2-final-top
+	@rm -rf $(HANDOFF)
+	@$(call handoff_level,$(PART_BUILD),$(TOP_BUILD),$(HANDOFF)/base)
+	cp $(TOP_BUILD)/abstract/mcr_top.lef $(TOP_BUILD)/abstract/mcr_top_*.lib $(HANDOFF)/base/mcr_top/
+	@$(call handoff_level,$(BUILD)/mcr_part-failover,$(BUILD)/mcr_top-failover,$(HANDOFF)/failover)
+	@ls -l $(HANDOFF)/*/*
 
 # The README's picture, made from the merged top GDS
 .PHONY: readme-picture
