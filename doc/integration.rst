@@ -89,10 +89,11 @@ both are held at 1 and both clocks run at 10 ns.
 5 Hand-off views
 ================
 
-The hand-off consists of the views below, for each revision, built by the
-repository's Makefile from a clean checkout. At this revision the Makefile
-builds the partition as far as placement, and the hand-off targets are not in
-place yet.
+The hand-off consists of the views below, for each revision, built by
+``make handoff`` from a clean checkout into ``build/handoff/base`` and
+``build/handoff/failover``. The top's own LEF and Liberty views are built for
+the base revision. The failover revision keeps the same outline and pins, so
+the base LEF serves it, but its timing views have not been written yet.
 
 ================ ==============================================================
 View             Contents
@@ -101,7 +102,7 @@ GDS              the whole block, partitions merged
 LEF              outline, pins and blockages, for the chip's placement
 Liberty          timing model at the slow (SS, 0.63 V, 100 C) and fast corners
 netlist          the routed Verilog netlist of the top with the partitions
-SPEF             parasitics of the top and of the partition, per corner
+SPEF             parasitics of the top and of the partition
 SDC              the block's constraints by mode (func and shift)
 ================ ==============================================================
 
