@@ -38,4 +38,8 @@ failover partition                 mcr_part placement +66.2  0        -13.4 --  
 failover partition                 mcr_part final     +91.5  0        +6.8  10       0   9,534      mcr_part-failover
 top on the failover partition      mcr_top  final     +10.9  0        +5.6  --       0   80,712     mcr_part-failover
 top GDS merged over shared cells   mcr_top  final     --     --       --    --       --  80,712     mcr_top-ir-wells
+partition after ring node fix      mcr_part final     +31.0  0        +10.4 0        0   8,795      gatesim-ring-reset
+partition sign-off run 4           mcr_part sign-off  +43.3  0        +9.0  --       0   8,717      gatesim-ring-reset
+top after ring node fix            mcr_top  final     +14.5  0        +7.8  0        0   80,712     gatesim-ring-reset
+top sign-off run 2                 mcr_top  sign-off  +20.5  0        +7.1  --       0   80,712     gatesim-ring-reset
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
