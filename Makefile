@@ -144,6 +144,8 @@ signoff:
 	@$(call signoff_step,signoff-top,signoff run signoff/mcr_top.toml -j 4)
 	@$(call signoff_step,own-scripts,$(MAKE) --no-print-directory own-signoff own-fails)
 	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -f tests/checks.mk checks checks-fail)
+	@$(call signoff_step,channels,$(MAKE) --no-print-directory check-channels-top check-channels-fails)
+	@$(call signoff_step,ir-top,$(MAKE) --no-print-directory ir-top)
 	@cat $(SIGNOFF_LOG)
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_LOG)) passed, $$(grep -c '^FAIL' $(SIGNOFF_LOG)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
@@ -168,6 +170,24 @@ handoff: finish-part abstract-part final-top abstract-top rev2-final-top
 	cp $(TOP_BUILD)/abstract/mcr_top.lef $(TOP_BUILD)/abstract/mcr_top_*.lib $(HANDOFF)/base/mcr_top/
 	@$(call handoff_level,$(BUILD)/mcr_part-failover,$(BUILD)/mcr_top-failover,$(HANDOFF)/failover)
 	@ls -l $(HANDOFF)/*/*
+
+# The top's channels between partitions (limit 12 um) and their
+# orientation, on the final layout, and the same check made to fail on a
+# limit below the channel that the floorplan leaves
+channel_check = env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TOP_TABLE_LEF) $(PART_LEF)" \
+                  CHECK_DEF=$(TOP_BUILD)/final.def CHANNEL_MAX_UM=$(1) \
+                  openroad -no_init -no_splash -exit scripts/check_channels.tcl > $(2) 2>&1
+
+.PHONY: check-channels-top check-channels-fails
+check-channels-top: $(TOP_BUILD)/final.def
+	@$(call channel_check,12,$(TOP_BUILD)/reports/channels.rpt) || { cat $(TOP_BUILD)/reports/channels.rpt; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(TOP_BUILD)/reports/channels.rpt
+
+check-channels-fails: $(TOP_BUILD)/final.def
+	@if $(call channel_check,9,$(TOP_BUILD)/reports/channels_bad.rpt); then \
+	  echo "channel check passed a 9 um limit"; exit 1; fi
+	@grep -q '^FAIL channel north' $(TOP_BUILD)/reports/channels_bad.rpt
+	@echo "check-channels-fails PASS: the check failed as it must"
 
 # The README's picture, made from the merged top GDS
 .PHONY: readme-picture
