@@ -20,6 +20,27 @@ mcr_part,setup_slack_ns,0.043256
 mcr_part,synth_cells,28222
 mcr_part,timed_endpoints,29460
 mcr_part,wire_length_um,204565
+mcr_part-failover,bench_cells_per_kcycle,1000
+mcr_part-failover,bench_cycles,7004
+mcr_part-failover,bench_first_copy_cycles,11
+mcr_part-failover,bench_full_end_ns,2586.65
+mcr_part-failover,bench_full_start_ns,1643.65
+mcr_part-failover,bench_idle_end_ns,3863.94
+mcr_part-failover,bench_idle_start_ns,2920.94
+mcr_part-failover,bench_link_copies_per_kcycle,1000
+mcr_part-failover,cell_area_um2,5620.43
+mcr_part-failover,core_area_um2,15569
+mcr_part-failover,die_area_um2,15929.3
+mcr_part-failover,excepted_endpoints,304
+mcr_part-failover,exceptions,12
+mcr_part-failover,hold_slack_ns,0.009788
+mcr_part-failover,max_delays_ns,10.943
+mcr_part-failover,period_ns,0.943
+mcr_part-failover,power_mw,48.83
+mcr_part-failover,setup_slack_ns,0.049621
+mcr_part-failover,synth_cells,31928
+mcr_part-failover,timed_endpoints,32424
+mcr_part-failover,wire_length_um,237852
 mcr_top,bench_cells_per_kcycle,1000
 mcr_top,bench_cycles,7004
 mcr_top,bench_first_copy_cycles,11
