@@ -76,62 +76,46 @@ of their own in it. The margin to the idle limit is 0.05 points.
 3 Sign-off
 ==========
 
-The whole sign-off run (``signoff run signoff/mcr_part.toml -D
-variant=failover -j 4``) took 12 minutes and ended as follows::
-
-   SIGNOFF FAIL mcr_part-failover (not signed off): 21 passed; failed: design, bench, coverage, gatesim, power, ir; open: mutants, record; not applicable: antenna, rebuilt, levels, goals, faults
-
-Every failed check stops at the same line, because the failover bench has
-not landed::
+The first whole sign-off run (``signoff run signoff/mcr_part.toml -D
+variant=failover -j 4``) stopped in every function check because the failover
+bench had not landed::
 
    error run: the design's bench: there is no file build/tb-rev2/tb/mcr_tb.sv
 
-The verdicts of that run are given in the table below.
+Two more runs followed the ring node fix of RTL commit 844ef92, on a layout
+rebuilt from it, with the patched bench (``make rev2-bench``) and its two
+failover runs as an extra bench. In the first, coverage and mutants could not
+build the extra bench, whose file list lacked the rest of the RTL that the
+main bench carries. With that list mended, the last run (``-j 14 --record``)
+ended as follows::
+
+   SIGNOFF FAIL mcr_part-failover (not signed off): 27 passed; failed: mutants
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   survivor 1: mcr_part.sv:229: 'write_backup == 4'(i) || link_down[write_backup]' stuck at 1
+   survivor 13: mcr_part.sv:239: bit 1 of link_backup stuck at 0
+   survivor 22: mcr_part.sv:270: remap_backup[1] stuck at 0
+
+The failover survivors sit in the refusal condition and in single bits of the
+backup number, which the failover run drives with few backup values. The
+mutant score stands in ``signoff/pending``, and a sharper failover run is the
+next work. The main figures of that run are given in the table below.
 
 ============== ============================================== ==========
-Check          Figure or reason                               Result
+Check          Figure                                         Result
 ============== ============================================== ==========
-lock           2 of 2 items                                   pass
-design         the failover bench (build/tb-rev2) is missing  error
-placement      4 of 4                                         pass
-size           33,539 synthesized cells                       pass
-structure      7 of 7                                         pass
+slack          setup +49.6 ps (SS), hold +9.8 ps (FF)         pass
+clocks         latency 219.8 ps, skew 33.5 ps                 pass
+ir             0.53% of the 1.0% share                        pass
+power          48.83 mW on the workload                       pass
 frozen         pins, pin order, outline and placement kept    pass
-grid           7 of 7                                         pass
-routing        6 of 6                                         pass
-parasitics     3 of 3                                         pass
-electrical     13 of 13                                       pass
-slack          setup +93.7 ps (SS), hold +6.9 ps (FF)         pass
-corners        11 of 11                                       pass
-clocks         latency 215.5 ps, skew 36.0 ps                 pass
-sdc            21 of 21                                       pass
-constrained    19 of 19                                       pass
-exceptions     3 of 3                                         pass
-macros         7 of 7                                         pass
-crossings      108 crossings, 7 of 7 items                    pass
-equiv          6 of 6, scan_en and test_mode at 0             pass
-rtl            7 of 7, 100 of 24,237 points on random runs    pass
-lvs            7 of 7, no device extraction in the kit        pass
-drc            0 violations, 36 of 180 windows                pass
-antenna        the kit has no antenna rules                   n/a
-bench          the failover bench is missing                  error
-coverage       the failover bench is missing                  error
-gatesim        the failover bench is missing                  error
-power          needs the bench's workload                     error
-ir             needs the bench's workload                     error
-mutants        the failover bench is missing                  open
-record         no row in runs/signoff.csv                     open
+bench          16 of 16, the two failover runs included       pass
+gatesim        24 of 24                                       pass
+coverage       99.7% of lines, 98.3% of branches              pass
+mutants        25 of 30 (bar 26), 18 of 20 in control         fail
+drc            0 violations on the sampled windows            pass
+placement      utilisation 60.7% of the core (layout)         pass
 ============== ============================================== ==========
-
-The first crossings run failed on 33 crossings from the ring node's
-``core_refused``, which only this revision keeps. The flag is written with
-the read data at the done pulse and read on the synchronised acknowledge,
-so it was listed as a qualified crossing in the failover variant file, and
-the check then passed.
-
-The frozen check first failed on 28,322 standard cells, which the floorplan
-DEF lists as unplaced at 0, 0. The start is now written without unplaced
-cells, and both the base and the failover layout pass it.
 
 4 Open
 ======

@@ -42,4 +42,5 @@ partition after ring node fix      mcr_part final     +31.0  0        +10.4 0   
 partition sign-off run 4           mcr_part sign-off  +43.3  0        +9.0  --       0   8,717      gatesim-ring-reset
 top after ring node fix            mcr_top  final     +14.5  0        +7.8  0        0   80,712     gatesim-ring-reset
 top sign-off run 2                 mcr_top  sign-off  +20.5  0        +7.1  --       0   80,712     gatesim-ring-reset
+failover partition sign-off run 3  mcr_part sign-off  +49.6  0        +9.8  --       0   9,365      mcr_part-failover
 ================================== ======== ========= ====== ======== ===== ======== === ========== ===================
