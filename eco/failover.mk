@@ -85,19 +85,23 @@ rev2-floorplan-compare: rev2-rtl
 # Failover top
 # ----------------------------------------------------------------------
 
-# The top keeps its routed base layout. Its last stage is redone in a
-# folder of its own against the failover partition's views, which times
-# it again, and the GDS merge takes the failover partition's GDS.
+# The top is laid out again in a folder of its own, from the same RTL,
+# floorplan and scripts, against the failover partition's views, so that
+# its repair sees the new partition's arcs. The GDS merge takes the
+# failover partition's GDS.
 REV2_TOP_BUILD := $(BUILD)/mcr_top-failover
+
+# The failover partition's copy_ready arcs left the top's copy_ready
+# paths 8 ps short at sign-off with the base's balance, while the copy
+# outputs keep over 200 ps. A lead of -20 ps lost the flow 15 ps more, and
+# +20 ps gave it 13, so the top's registers are clocked 20 ps later here.
+REV2_COPY_LEAD := 20
 BASE_TOP_BUILD := $(BUILD)/mcr_top
 
 .PHONY: rev2-final-top
 rev2-final-top: rev2-part
 	@mkdir -p $(REV2_TOP_BUILD)
-	@for file in 10_route.odb scan_chains.txt; do \
-	  cmp -s $(BASE_TOP_BUILD)/$$file $(REV2_TOP_BUILD)/$$file || cp $(BASE_TOP_BUILD)/$$file $(REV2_TOP_BUILD)/$$file; \
-	done
-	@$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) -o $(REV2_TOP_BUILD)/10_route.odb final-top
+	@env COPY_LEAD=$(REV2_COPY_LEAD) $(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) final-top
 
 # ----------------------------------------------------------------------
 # Own sign-off scripts
