@@ -117,6 +117,22 @@ drc            0 violations on the sampled windows            pass
 placement      utilisation 60.7% of the core (layout)         pass
 ============== ============================================== ==========
 
+3.1 Failover top
+----------------
+
+Re-timing the base top's routed layout against the failover partition's
+views left a hold miss of 1.1 ps on ``copy_ready[2]`` into ``u_part0``. The top
+was then laid out again from its own scripts against those views. At the
+base's balance its sign-off setup missed by 8.3 ps on ``copy_ready[50]`` into
+``u_part3``. A lead of -20 ps on the top's registers lost the flow 15 ps more,
+and +20 ps passed. The whole run of that layout ended as follows::
+
+   SIGNOFF FAIL mcr_top-failover (not signed off): 26 passed; failed: levels; open: ir, lvs
+
+Setup is +2.3 ps at SS and hold +3.9 ps at FF. The levels check fails because
+the failover partition's run fails on its mutant score alone, and ir and the
+n-wells stand open as at the base top.
+
 4 Open
 ======
 

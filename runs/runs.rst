@@ -15,32 +15,33 @@ abstract and are estimates. The record of each decisive run is named in the
 last column. Area is the design area of cells, macros and partitions, and
 overflow counts gcell edges over the physical tracks.
 
-================================== ======== ========= ====== ======== ===== ======== === ========== ===================
-Run                                Level    Stage     WNS    TNS      Hold  Overflow DRC Area (um2) Record
-================================== ======== ========= ====== ======== ===== ======== === ========== ===================
-top place, no regions, stand-in    mcr_top  placement -628.7 -153,629 --    0.077    --  --         mcr_top-place-trunk
-top place, 166 um region, stand-in mcr_top  placement -408.1 -137,183 --    --       --  --         mcr_top-place-trunk
-top place, 72 um region, stand-in  mcr_top  placement -53.2  -81,060  --    0.077    --  --         mcr_top-place-trunk
-partition first layout             mcr_part placement +90.7  0        -13.7 --       --  8,560      mcr_part-layout
-partition first layout             mcr_part route     +62.0  0        +8.0  0        0   8,839      mcr_part-layout
-top tree as left, stand-in         mcr_top  tree      -772   -439,267 -701  --       --  --         mcr_top-cts-route
-top branches balanced, stand-in    mcr_top  tree      -127   -468,184 -54   --       --  --         mcr_top-cts-route
-top macro clock buf., stand-in     mcr_top  glob. rt. -24    -57,979  -8    0        --  --         mcr_top-cts-route
-top GR repair_design               mcr_top  glob. rt. -59    -61      +5    0        --  --         mcr_top-cts-route
-top no GR repair_design            mcr_top  glob. rt. +30    0        +10   0        --  80,856     mcr_top-cts-route
-top table macros on tracks         mcr_top  det. rt.  +49    0        +9    0        271 80,815     mcr_top-cts-route
-top rows off the port edges        mcr_top  final     +25.9  0        +9.1  0        0   80,747     mcr_top-cts-route
-top shift hold stage               mcr_top  final     +33.8  0        +2.6  0        0   81,132     mcr_top-cts-route
-top scan ports 400 ps in func      mcr_top  final     -101.8 -438     +6.8  0        0   80,851     mcr_top-cts-route
-top scan ports 200 ps in func      mcr_top  final     +14.6  0        +7.8  0        0   80,763     mcr_top-cts-route
-top second partition abstract      mcr_top  final     +59.5  0        +5.6  0        0   80,712     mcr_top-cts-route
-failover partition                 mcr_part placement +66.2  0        -13.4 --       --  9,275      mcr_part-failover
-failover partition                 mcr_part final     +91.5  0        +6.8  10       0   9,534      mcr_part-failover
-top on the failover partition      mcr_top  final     +10.9  0        +5.6  --       0   80,712     mcr_part-failover
-top GDS merged over shared cells   mcr_top  final     --     --       --    --       --  80,712     mcr_top-ir-wells
-partition after ring node fix      mcr_part final     +31.0  0        +10.4 0        0   8,795      gatesim-ring-reset
-partition sign-off run 4           mcr_part sign-off  +43.3  0        +9.0  --       0   8,717      gatesim-ring-reset
-top after ring node fix            mcr_top  final     +14.5  0        +7.8  0        0   80,712     gatesim-ring-reset
-top sign-off run 2                 mcr_top  sign-off  +20.5  0        +7.1  --       0   80,712     gatesim-ring-reset
-failover partition sign-off run 3  mcr_part sign-off  +49.6  0        +9.8  --       0   9,365      mcr_part-failover
-================================== ======== ========= ====== ======== ===== ======== === ========== ===================
+===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
+Run                                   Level    Stage     WNS    TNS      Hold  Overflow DRC Area (um2) Record
+===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
+top place, no regions, stand-in       mcr_top  placement -628.7 -153,629 --    0.077    --  --         mcr_top-place-trunk
+top place, 166 um region, stand-in    mcr_top  placement -408.1 -137,183 --    --       --  --         mcr_top-place-trunk
+top place, 72 um region, stand-in     mcr_top  placement -53.2  -81,060  --    0.077    --  --         mcr_top-place-trunk
+partition first layout                mcr_part placement +90.7  0        -13.7 --       --  8,560      mcr_part-layout
+partition first layout                mcr_part route     +62.0  0        +8.0  0        0   8,839      mcr_part-layout
+top tree as left, stand-in            mcr_top  tree      -772   -439,267 -701  --       --  --         mcr_top-cts-route
+top branches balanced, stand-in       mcr_top  tree      -127   -468,184 -54   --       --  --         mcr_top-cts-route
+top macro clock buf., stand-in        mcr_top  glob. rt. -24    -57,979  -8    0        --  --         mcr_top-cts-route
+top GR repair_design                  mcr_top  glob. rt. -59    -61      +5    0        --  --         mcr_top-cts-route
+top no GR repair_design               mcr_top  glob. rt. +30    0        +10   0        --  80,856     mcr_top-cts-route
+top table macros on tracks            mcr_top  det. rt.  +49    0        +9    0        271 80,815     mcr_top-cts-route
+top rows off the port edges           mcr_top  final     +25.9  0        +9.1  0        0   80,747     mcr_top-cts-route
+top shift hold stage                  mcr_top  final     +33.8  0        +2.6  0        0   81,132     mcr_top-cts-route
+top scan ports 400 ps in func         mcr_top  final     -101.8 -438     +6.8  0        0   80,851     mcr_top-cts-route
+top scan ports 200 ps in func         mcr_top  final     +14.6  0        +7.8  0        0   80,763     mcr_top-cts-route
+top second partition abstract         mcr_top  final     +59.5  0        +5.6  0        0   80,712     mcr_top-cts-route
+failover partition                    mcr_part placement +66.2  0        -13.4 --       --  9,275      mcr_part-failover
+failover partition                    mcr_part final     +91.5  0        +6.8  10       0   9,534      mcr_part-failover
+top on the failover partition         mcr_top  final     +10.9  0        +5.6  --       0   80,712     mcr_part-failover
+top GDS merged over shared cells      mcr_top  final     --     --       --    --       --  80,712     mcr_top-ir-wells
+partition after ring node fix         mcr_part final     +31.0  0        +10.4 0        0   8,795      gatesim-ring-reset
+partition sign-off run 4              mcr_part sign-off  +43.3  0        +9.0  --       0   8,717      gatesim-ring-reset
+top after ring node fix               mcr_top  final     +14.5  0        +7.8  0        0   80,712     gatesim-ring-reset
+top sign-off run 2                    mcr_top  sign-off  +20.5  0        +7.1  --       0   80,712     gatesim-ring-reset
+failover partition sign-off run 3     mcr_part sign-off  +49.6  0        +9.8  --       0   9,365      mcr_part-failover
+failover top laid out again, lead +20 mcr_top  sign-off  +2.3   0        +3.9  --       0   80,712     mcr_part-failover
+===================================== ======== ========= ====== ======== ===== ======== === ========== ===================

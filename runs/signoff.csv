@@ -62,3 +62,24 @@ mcr_top,setup_slack_ns,0.020537
 mcr_top,synth_cells,9020
 mcr_top,timed_endpoints,19672
 mcr_top,wire_length_um,457128
+mcr_top-failover,bench_cells_per_kcycle,1000
+mcr_top-failover,bench_cycles,7004
+mcr_top-failover,bench_first_copy_cycles,11
+mcr_top-failover,bench_full_end_ns,2586.65
+mcr_top-failover,bench_full_start_ns,1643.65
+mcr_top-failover,bench_idle_end_ns,3863.94
+mcr_top-failover,bench_idle_start_ns,2920.94
+mcr_top-failover,bench_link_copies_per_kcycle,1000
+mcr_top-failover,cell_area_um2,3349.42
+mcr_top-failover,core_area_um2,176770
+mcr_top-failover,die_area_um2,177414
+mcr_top-failover,excepted_endpoints,360
+mcr_top-failover,exceptions,14
+mcr_top-failover,hold_slack_ns,0.00388
+mcr_top-failover,max_delays_ns,5.943
+mcr_top-failover,period_ns,0.943
+mcr_top-failover,power_mw,212.468
+mcr_top-failover,setup_slack_ns,0.002323
+mcr_top-failover,synth_cells,9020
+mcr_top-failover,timed_endpoints,19672
+mcr_top-failover,wire_length_um,461941
