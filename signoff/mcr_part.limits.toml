@@ -44,3 +44,14 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.2
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 290.628 x 54.810 um, set by the frozen netlist at 50% utilisation; both
+# revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min    = 15929
+max    = 15930

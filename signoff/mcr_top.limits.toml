@@ -99,3 +99,14 @@ min    = 1000
 [[goal]]
 figure = "bench_link_copies_per_kcycle"
 min    = 1000
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 595.728 x 297.810 um, from the four partitions' outline, the spine and
+# the channels; both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min    = 177413
+max    = 177414
