@@ -130,28 +130,9 @@ ci-own:
 # Sign-off and hand-off
 # ----------------------------------------------------------------------
 
-# Every level from its RTL to GDS, then the sign-off runs one at a time
-# (the partition first, since the top reads its run) and the own scripts.
-# Each failure is the next work, so every step runs and the count closes.
-SIGNOFF_LOG := $(BUILD)/signoff-steps.txt
+include flow/signoff.mk
 
-.PHONY: signoff handoff
-signoff:
-	@rm -f $(SIGNOFF_LOG)
-	@$(call signoff_step,layout-part,$(MAKE) --no-print-directory finish-part abstract-part)
-	@$(call signoff_step,layout-top,$(MAKE) --no-print-directory final-top)
-	@$(call signoff_step,signoff-part,signoff run signoff/mcr_part.toml -j 8)
-	@$(call signoff_step,signoff-top,signoff run signoff/mcr_top.toml -j 4)
-	@$(call signoff_step,own-scripts,$(MAKE) --no-print-directory own-signoff own-fails)
-	@$(call signoff_step,own-checks,$(MAKE) --no-print-directory -f tests/checks.mk checks checks-fail)
-	@$(call signoff_step,channels,$(MAKE) --no-print-directory check-channels-top check-channels-fails)
-	@$(call signoff_step,ir-top,$(MAKE) --no-print-directory ir-top)
-	@cat $(SIGNOFF_LOG)
-	@echo "$$(grep -c '^PASS' $(SIGNOFF_LOG)) passed, $$(grep -c '^FAIL' $(SIGNOFF_LOG)) failed"
-	@! grep -q '^FAIL' $(SIGNOFF_LOG)
-
-# $(call signoff_step,NAME,COMMAND)
-signoff_step = if $(2); then echo "PASS $(1)" >> $(SIGNOFF_LOG); else echo "FAIL $(1)" >> $(SIGNOFF_LOG); fi
+.PHONY: handoff
 
 # Views for the chip's integration, copied from the finished levels of
 # both revisions

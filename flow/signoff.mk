@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------
+# signoff.mk    Closing run of both revisions
+# ----------------------------------------------------------------------
+
+# Every level of both revisions from its RTL to GDS, then one whole
+# sign-off run at a time, partitions first since each top reads its
+# partition's run. Layouts and own scripts go alongside where the cores
+# allow. Each failure is the next work, so every step runs and the count
+# closes the log.
+SIGNOFF_LOG  := $(BUILD)/signoff-steps.txt
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+# $(call signoff_step,NAME,COMMAND)
+signoff_step = if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)" >> $(SIGNOFF_LOG); \
+               else echo "FAIL $(1)" >> $(SIGNOFF_LOG); fi; \
+               grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).log || true
+
+SIGNOFF_MAKE := $(MAKE) --no-print-directory
+
+.PHONY: signoff signoff-phase1 signoff-phase2 signoff-phase3 signoff-phase4 signoff-phase5 signoff-phase6
+
+signoff:
+	@rm -rf $(SIGNOFF_LOG) $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@for phase in 1 2 3 4 5 6; do $(SIGNOFF_MAKE) -j 2 signoff-phase$$phase; done
+	@cat $(SIGNOFF_LOG)
+	@echo "$$(grep -c '^PASS' $(SIGNOFF_LOG)) passed, $$(grep -c '^FAIL' $(SIGNOFF_LOG)) failed"
+	@! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+# ----------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------
+
+.PHONY: so-layout-part so-layout-top so-layout-part-failover so-layout-top-failover so-bench-failover
+.PHONY: so-signoff-part so-signoff-part-failover so-signoff-top so-signoff-top-failover
+.PHONY: so-own-base so-own-failover so-own-checks so-top-checks
+
+so-layout-part:
+	@$(call signoff_step,layout-part,$(SIGNOFF_MAKE) finish-part abstract-part)
+
+so-layout-top:
+	@$(call signoff_step,layout-top,$(SIGNOFF_MAKE) final-top abstract-top)
+
+so-layout-part-failover:
+	@$(call signoff_step,layout-part-failover,$(SIGNOFF_MAKE) rev2-part)
+
+so-layout-top-failover:
+	@$(call signoff_step,layout-top-failover,$(SIGNOFF_MAKE) rev2-final-top)
+
+so-bench-failover:
+	@$(call signoff_step,bench-failover,$(SIGNOFF_MAKE) rev2-bench)
+
+so-signoff-part:
+	@$(call signoff_step,signoff-part,signoff run signoff/mcr_part.toml -j 8 --record)
+
+so-signoff-part-failover:
+	@$(call signoff_step,signoff-part-failover,signoff run signoff/mcr_part.toml -D variant=failover -j 8 --record)
+
+so-signoff-top:
+	@$(call signoff_step,signoff-top,signoff run signoff/mcr_top.toml -j 4 --record)
+
+so-signoff-top-failover:
+	@$(call signoff_step,signoff-top-failover,signoff run signoff/mcr_top.toml -D variant=failover -j 4 --record)
+
+so-own-base:
+	@$(call signoff_step,own-scripts,$(SIGNOFF_MAKE) own-signoff own-fails)
+
+so-own-failover:
+	@$(call signoff_step,own-scripts-failover,$(SIGNOFF_MAKE) rev2-own-signoff)
+
+so-own-checks:
+	@$(call signoff_step,own-checks,$(SIGNOFF_MAKE) -f tests/checks.mk checks checks-fail)
+
+so-top-checks:
+	@$(call signoff_step,channels,$(SIGNOFF_MAKE) check-channels-top check-channels-fails)
+	@$(call signoff_step,ir-top,$(SIGNOFF_MAKE) ir-top ir-top-fails)
+
+# ----------------------------------------------------------------------
+# Phases, two steps side by side
+# ----------------------------------------------------------------------
+
+# The failover bench runs first, because every failover layout step
+# patches its RTL copy again and would pull the files from under it
+signoff-phase1: so-layout-part so-bench-failover
+signoff-phase2: so-layout-top so-layout-part-failover
+signoff-phase3: so-layout-top-failover so-signoff-part
+signoff-phase4: so-signoff-part-failover so-own-base
+signoff-phase5: so-signoff-top so-own-failover so-own-checks
+signoff-phase6: so-signoff-top-failover so-top-checks
