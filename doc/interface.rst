@@ -304,8 +304,9 @@ cell named both links. Each such copy counts in the down link's REDIRECTS
 counter, also when the backup was named too. Drops stay counted at the link
 that the cell named. A FAILOVER write that would make a link its own backup,
 name a down link as a backup, or set the down flag of a link that a down link
-uses as its backup is answered with ``error`` at 1 and not applied. The
-partition's revision register then reads 0x4D50_0002.
+uses as its backup is answered with ``error`` at 1 and not applied. A write
+that clears the down flag is never refused. The partition's revision register
+then reads 0x4D50_0002.
 
 7.4 Access latency
 ------------------
@@ -339,6 +340,10 @@ reset, and until it leaves reset, the following holds.
   the table: the group then holds either the old bitmap or the new one,
   wholly, and software must read or rewrite it. A write answered normally was
   performed, and the reset then clears the register unless it is the table.
+* In the failover revision a refused FAILOVER write that is pending when
+  ``rst_n`` falls is always answered with ``error`` at 1 and read data 0,
+  whether the core side had turned it down before the reset or not. The
+  FAILOVER register is cleared by the reset in either case.
 * The ring domain keeps running and passes other frames.
 * An access that reaches a node less than four ``ring_clk`` cycles plus
   eight ``clk`` cycles after ``rst_n`` rises may still be answered with

@@ -316,3 +316,24 @@ diff -ruN a/rtl/mcr_part.sv b/rtl/mcr_part.sv
    end
  
    // ====================================================================
+diff -ruN a/rtl/mcr_ring_node.sv b/rtl/mcr_ring_node.sv
+--- a/rtl/mcr_ring_node.sv
++++ b/rtl/mcr_ring_node.sv
+@@ -228,12 +228,13 @@
+       core_rdata <= reg_rdata;
+   end
+ 
+-  // Refused accesses, for register blocks that can turn a write down
++  // Refused accesses, for register blocks that can turn a write down.
++  // No reset, as for the read data: a refusal whose acknowledge has
++  // already crossed when the core reset strikes is still answered with
++  // the error flag.
+   if (REFUSALS) begin : g_refusals
+     always_ff @(posedge clk) begin
+-      if (!rst_n)
+-        core_refused <= 1'b0;
+-      else if (core_busy && reg_done)
++      if (core_busy && reg_done)
+         core_refused <= reg_error;
+     end
+   end else begin : g_no_refusals
