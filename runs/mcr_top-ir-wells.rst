@@ -127,6 +127,8 @@ cells or taps was found. The sign-off run that would show the wells item on
 the new GDS could not be made (section 5), so the cause stays open. What was
 seen points at the command, whose tap search at the top does not appear to
 reach taps inside a hardened block, but that was not shown.
+The wells were counted in the merged GDS later, and the record mcr_top
+n-wells and their taps (section 4) gives the cause.
 
 4 Abstract
 ==========
