@@ -28,18 +28,19 @@ scripts' description, section "Scan shift".
 Each level and revision was run with ``make scan-shift-part
 scan-shift-top OWN_BUILD=build/h7/own`` and ``make rev2-scan-shift-part
 rev2-scan-shift-top REV2_OWN_BUILD=build/h7/rev2``, one simulator thread
-each. The failover partition was the layout finished at 11:33 and the
-failover top the one finished at 08:36, run against that partition's
-netlist. The results are given in the table below. Time is the whole make
+each. The last runs were made on the layouts present at 12:00: the base
+partition finished at 07:05, both tops at 11:54 and the failover
+partition at 11:33. The figures did not change from the earlier runs on
+the tops finished at 07:11 and 08:36. The results are given in the table below. Time is the whole make
 target, compile included.
 
 =============== ====== ====== ============ ================= ========= ======= ======
 Level           Chains Flops  Flop reads   Captures checked  Unknown   Misses  Time
 =============== ====== ====== ============ ================= ========= ======= ======
-mcr_part        9      6,197  86,758       12,394            0         0       2.4 s
-mcr_top         41     27,331 382,634      54,442            220       0       10.8 s
-mcr_part, rev2  9      6,938  97,132       13,876            0         0       2.5 s
-mcr_top, rev2   41     30,295 424,130      60,462            128       0       8.0 s
+mcr_part        9      6,197  86,758       12,394            0         0       2.3 s
+mcr_top         41     27,331 382,634      54,442            220       0       9.8 s
+mcr_part, rev2  9      6,938  97,132       13,876            0         0       2.4 s
+mcr_top, rev2   41     30,295 424,130      60,462            128       0       7.5 s
 =============== ====== ====== ============ ================= ========= ======= ======
 
 The unknown captures at the base top are 156 bits of the table's
@@ -53,7 +54,7 @@ seen. No flop was held by a closed clock gate in either cycle.
 ===========
 
 ``make scan-shift-fails OWN_BUILD=build/h7/own`` ran all three partition
-cases in 6.7 s, and each failed with exit 1 as it must. The lines below
+cases in 6.3 s, and each failed with exit 1 as it must. The lines below
 are taken from its output.
 
 A flop of chain 3 left out of the list::
@@ -91,7 +92,7 @@ Flops read at their position   none                   6,197, 14 loads each
 Capture cycles                 none                   2
 Swapped flops in the list      passes                 fails
 Scan enable tied high          passes                 fails
-Time, partition / top          1.1 s / 1.4 s          2.4 s / 10.8 s
+Time, partition / top          1.1 s / 1.4 s          2.3 s / 9.8 s
 ============================== ====================== ======================
 
 5 Not checked
