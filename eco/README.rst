@@ -59,6 +59,15 @@ down link. A refused write is answered with the ring error flag and is not
 applied. A write with the down flag clear is always applied, so writing 0
 brings any link up.
 
+The ring node's refusal flag has no core reset, as its read data has none.
+It is written at the done pulse together with the read data, and the ring
+side takes it only on the synchronised acknowledge or answers with the error
+flag once it sees the core reset. A refused write that is pending when the
+core reset strikes is therefore answered with the error flag in every case.
+The FAILOVER register itself is cleared by that reset. The patch holds this
+change in the generate branch that only the failover partition selects
+(``REFUSALS`` set), so the base ring nodes are unchanged.
+
 4 Build
 =======
 
@@ -89,7 +98,7 @@ Target                          Result
 ``rev2-check-floorplan-part``   floorplan check of the placed layout
 ``rev2-floorplan-compare``      floorplan compared with the base's
 ``rev2-part``                   every partition target above
-``rev2-final-top``              base top timed and merged with the failover
+``rev2-final-top``              top laid out again against the failover
                                 partition, in ``build/mcr_top-failover``
 ``rev2-own-signoff``            own sign-off scripts on both failover levels,
                                 in ``build/rev2/own``
@@ -102,7 +111,63 @@ whose start is the base floorplan without its unplaced standard cells
 (``build/mcr_part/1_floorplan_fixed.def``), holding pins, pin order,
 outline and the placement of those cells.
 
-The top keeps its RTL, floorplan and routed layout. ``rev2-final-top``
-copies the base's routed checkpoint, redoes the last stage against the
-failover partition's views, which times the top again, and merges its
-GDS with the failover partition's.
+The top keeps its RTL, floorplan and scripts. ``rev2-final-top`` lays it
+out again in ``build/mcr_top-failover`` against the failover partition's
+views, so that its clock balance and repair see the new partition's arcs,
+and merges its GDS with the failover partition's.
+
+6 Copy port balance
+===================
+
+The top clocks its registers a fixed partition insertion (218 ps at the slow
+corner) after the partitions' ``clk`` pins. The failover partition has 741
+more registers than the base (6,827 against 6,086), in the remap delay
+registers and in the REDIRECTS counters behind each slice clock gate, and
+its clock tree is deeper. Its registers sit 7 ps later on average and 13 ps
+later at the latest (211.3 and 217.6 ps in the base, 218.6 and 230.8 ps in
+the failover revision), and the copy_ready capture registers (the dequeue
+head places) are among the late ones.
+
+The copy_ready hold arcs of the failover views are about 10 ps larger than
+the base's and the setup arcs smaller, as the table below gives (slow
+corner, clock slew 50 ps, data slew 12 ps, worst of rise and fall).
+
+=========================== ========= ========= ========= =========
+Partition views             setup max setup mean hold max  hold mean
+=========================== ========= ========= ========= =========
+base                        212.8 ps  175.2 ps  142.2 ps  122.8 ps
+failover, first layout      188.2 ps  169.8 ps  152.5 ps  133.5 ps
+failover, current layout    177.7 ps  163.4 ps  150.2 ps  134.1 ps
+=========================== ========= ========= ========= =========
+
+The first failover top was laid out with its registers clocked 20 ps later
+(a copy port lead of 20 ps), which cost its copy_ready setup paths that
+margin and left setup at +2.3 ps. The lead is removed. Laid out with the
+base's balance against the current failover views, the top has setup
++35.6 ps (on ``copy_ready[21]``) and hold +8.4 ps, against +20.5 ps and
++7.1 ps at the base top. These figures come from the narrowed sign-off run
+in ``build/h2/top`` and are recorded in ``runs/failover-fixes.rst``. The
+deeper slice trees themselves are not changed, because the partition's
+clock tree is built by the base's own scripts and settings, which the
+revision keeps.
+
+7 Base revision unchanged
+=========================
+
+The failover revision changes neither the frozen RTL nor the base's scripts.
+``git diff 844ef92 -- rtl`` is empty. Against the same commit, ``flow/`` holds
+two base changes: ``flow/signoff.mk`` (the closing run of both revisions)
+and the ``COPY_LEAD`` setting of the top's settings, whose default of 0
+keeps the base balance and which no revision sets now. Building the failover
+partition and top (``make rev2-part`` and ``make rev2-final-top``) left every
+stage stamp in ``build/mcr_part/stamps`` unchanged, so the base's layout
+stays current for make. Only the base floorplan DEFs that the frozen
+comparison reads were written again, with the same contents.
+
+Both revisions are judged by the same sign-off configurations, selected by
+``-D variant=failover``. They include the same locked limits, and the
+partition's holds a ``[frozen]`` table that starts from the base floorplan
+and keeps pins, pin order, outline and placement. The failover variant has
+its own name (``mcr_part-failover``, ``mcr_top-failover``), design file,
+build folders and bench runs. The floorplan check holds its netlist to the
+final utilisation of 55%.

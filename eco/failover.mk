@@ -91,17 +91,14 @@ rev2-floorplan-compare: rev2-rtl
 # failover partition's GDS.
 REV2_TOP_BUILD := $(BUILD)/mcr_top-failover
 
-# The failover partition's copy_ready arcs left the top's copy_ready
-# paths 8 ps short at sign-off with the base's balance, while the copy
-# outputs keep over 200 ps. A lead of -20 ps lost the flow 15 ps more, and
-# +20 ps gave it 13, so the top's registers are clocked 20 ps later here.
-REV2_COPY_LEAD := 20
+# The top keeps the base's balance between its registers and the
+# partitions' clk pins (no copy port lead)
 BASE_TOP_BUILD := $(BUILD)/mcr_top
 
 .PHONY: rev2-final-top
 rev2-final-top: rev2-part
 	@mkdir -p $(REV2_TOP_BUILD)
-	@env COPY_LEAD=$(REV2_COPY_LEAD) $(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) final-top
+	@$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) final-top
 
 # ----------------------------------------------------------------------
 # Own sign-off scripts
