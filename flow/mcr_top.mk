@@ -226,25 +226,33 @@ $(TOP_BUILD)/abstract/mcr_top.lef: $(TOP_BUILD)/abstract/mcr_top_slow.lib
 # Static drop of the top grid
 # ----------------------------------------------------------------------
 
-# The sign-off command feeds a partition's whole current into the middle
-# of each of its M6 pin straps. This check spreads it along the straps,
-# feeds the grid from bumps and holds the drop to the top's 2.0% share.
+# The sign-off command feeds each partition's current into one node tied
+# to the middle of every M6 pin strap. ir-top keeps the command's feed
+# over the M9 pin straps and its sheet resistances, and spreads that
+# current along the straps. ir-top-bumps feeds the same grid from the
+# bump plan of the integration notes instead.
 IR_TOP_BUILD  := $(TOP_BUILD)/ir
 IR_TOP_POWER  ?= $(BUILD)/signoff/mcr_top/power/instances.tsv
-IR_TOP_PART   ?= $(BUILD)/signoff/mcr_part/report.json
+IR_TOP_PART   ?= $(BUILD)/signoff/mcr_part
 IR_TOP_LEFS   := $(TECH_LEF) $(CELL_LEFS) $(TOP_TABLE_LEF) $(PART_LEF)
 ir_top = python3 scripts/ir_top.py --def $(TOP_BUILD)/final.def --lefs $(IR_TOP_LEFS) \
-           --power $(IR_TOP_POWER) --part-report $(IR_TOP_PART) --threads 4
+           --power $(IR_TOP_POWER) --part-report $(IR_TOP_PART)/report.json \
+           --part-ir $(IR_TOP_PART)/ir --threads 4
 
-.PHONY: ir-top ir-top-fails
+.PHONY: ir-top ir-top-bumps ir-top-fails
 ir-top: $(TOP_BUILD)/11_final.odb
-	$(ir_top) --build $(IR_TOP_BUILD) | tee $(IR_TOP_BUILD).txt
+	@mkdir -p $(IR_TOP_BUILD)
+	@$(ir_top) --feed pins --build $(IR_TOP_BUILD)/pins | tee $(IR_TOP_BUILD)/pins.txt
 
-# Each bad case must fail: straps at four times the pitch, and a limit
-# below the measured drop
+ir-top-bumps: $(TOP_BUILD)/11_final.odb
+	@mkdir -p $(IR_TOP_BUILD)
+	@$(ir_top) --feed bumps --build $(IR_TOP_BUILD)/bumps | tee $(IR_TOP_BUILD)/bumps.txt
+
+# Each bad case must fail on its drop: the partitions fed under one M7
+# strap in four, and a limit below the measured drop
 ir-top-fails: $(TOP_BUILD)/11_final.odb
-	@$(call own_expect_fail,ir-top sparse M7,$(ir_top) --build $(IR_TOP_BUILD)-sparse $$(grep -v '^#' tests/cases/ir_top/sparse_m7.args))
-	@$(call own_expect_fail,ir-top low limit,$(ir_top) --build $(IR_TOP_BUILD)-limit $$(grep -v '^#' tests/cases/ir_top/low_limit.args))
+	@$(call own_expect_fail,ir-top sparse M7,$(ir_top) --build $(IR_TOP_BUILD)/sparse $$(grep -v '^#' tests/cases/ir_top/sparse_m7.args))
+	@$(call own_expect_fail,ir-top low limit,$(ir_top) --build $(IR_TOP_BUILD)/limit $$(grep -v '^#' tests/cases/ir_top/low_limit.args))
 
 # ----------------------------------------------------------------------
 # Equivalence of the routed netlist with the RTL

@@ -2,10 +2,11 @@
 # ir_top.tcl    Static drop of the top grid, partitions spread
 # ----------------------------------------------------------------------
 
-set out_dir   $::env(IR_OUT)
-set volts     $::env(IR_VOLTS)
-set part_mw   $::env(IR_PART_MW)
-set table_mw  $::env(IR_TABLE_MW)
+set out_dir    $::env(IR_OUT)
+set volts      $::env(IR_VOLTS)
+set part_mw    $::env(IR_PART_MW)
+set table_mw   $::env(IR_TABLE_MW)
+set feed       $::env(IR_FEED)
 set bump_pitch $::env(IR_BUMP_PITCH)
 set bump_pad   $::env(IR_BUMP_PAD)
 set load_step  $::env(IR_LOAD_STEP)
@@ -35,38 +36,47 @@ close $lef
 read_lef $out_dir/ir_loads.lef
 read_def $::env(IR_DEF)
 
-set db    [ord::get_db]
 set tech  [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Sheet resistance in ohm a square: the kit's RC figure per um times the
-# layer's minimum width. M8 and M9 have no RC figure in the platform and
-# take the extraction rules' 8.45e-3 and 8.89e-3 kohm/um at 0.040 um.
+# Sheet resistance in ohm a square, as the sign-off command sets it for
+# the kit. M8, M9 and their vias take its default, which lies above the
+# extraction rules' 0.338 and 0.356 ohm a square.
 set sheet {
-  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401
-  M8 0.338 M9 0.356
-  V1 17.2  V2 17.2  V3 17.2  V4 11.8  V5 11.8  V6 8.2  V7 8.2  V8 6.3
+  M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463
+  M6 0.380  M7 0.401  M8 0.401  M9 0.401
+  V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8
+  V6 8.2    V7 8.2    V8 6.3
 }
 dict for {layer ohms} $sheet {
   [$tech findLayer $layer] setResistance $ohms
 }
 
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mcr_part"} {
+    lappend partitions $inst
+  }
+}
+
 # ----------------------------------------------------------------------
-# Sparse M7 straps (bad case only)
+# Sparse partition feed (bad case only)
 # ----------------------------------------------------------------------
 
-# Keeps one M7 strap in IR_M7_KEEP, with the vias that land on the
-# removed ones, so that a grid with too few straps must fail
+# Keeps the M6 to M7 cuts onto the partitions' straps under one M7 strap
+# in IR_M7_KEEP. Every top shape stays, so the grid remains connected
+# and the case must fail on its drop.
 if {$m7_keep > 1} {
   set m7 [$tech findLayer M7]
+  set m6 [$tech findLayer M6]
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set columns {}
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
         if {![$box isVia] && [$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} {
-          lappend columns [$box xMin]
+          lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
         }
       }
     }
@@ -77,33 +87,43 @@ if {$m7_keep > 1} {
         lappend removed [lindex $columns $index]
       }
     }
+
     set dropped 0
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
-        set touches 0
-        foreach x $removed {
-          if {[$box xMin] < $x + 544 && [$box xMax] > $x} {
-            set touches 1
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[$via getBottomLayer] ne $m6 || [$via getTopLayer] ne $m7} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set over_partition 0
+        foreach inst $partitions {
+          set outline [$inst getBBox]
+          if {$x > [$outline xMin] && $x < [$outline xMax] && $y > [$outline yMin] && $y < [$outline yMax]} {
+            set over_partition 1
             break
           }
         }
-        if {!$touches} {
+        if {!$over_partition} {
           continue
         }
-        set layers {}
-        if {[$box isVia]} {
-          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-          set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-        } else {
-          set layers [[$box getTechLayer] getName]
-        }
-        if {[lsearch -regexp $layers {^M7$}] >= 0} {
-          odb::dbSBox_destroy $box
-          incr dropped
+        foreach column $removed {
+          if {abs($x - $column) < 272} {
+            odb::dbSBox_destroy $box
+            incr dropped
+            break
+          }
         }
       }
     }
-    puts "ir: $net_name keeps one M7 strap in $m7_keep, $dropped shapes removed"
+    puts "ir: $net_name feeds the partitions under one M7 strap in $m7_keep, $dropped cuts removed"
   }
 }
 
@@ -114,7 +134,7 @@ if {$m7_keep > 1} {
 # A partition draws its current along its M6 pin straps, through its own
 # grid, and not at one point. Each strap becomes a plain wire of the top,
 # and small loads on it share the partition's power. The partition's own
-# drop is its share of the budget and is left out here.
+# drop is counted by its own run and added by the caller.
 foreach net_name {VDD VSS} {
   dict set load_masters $net_name [[ord::get_db] findMaster ir_load_$net_name]
 }
@@ -143,10 +163,7 @@ proc place_box {inst box} {
 
 set step [expr {round($load_step * $dbu)}]
 set part_loads {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mcr_part"} {
-    continue
-  }
+foreach inst $partitions {
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set iterm [$inst findITerm $net_name]
@@ -179,69 +196,93 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
-# Bumps
+# Feed
 # ----------------------------------------------------------------------
 
-# Each rail is fed from bumps on M9 at IR_BUMP_PITCH in both directions.
-# The VDD array is centred on the die, so that no edge lies more than
-# half a pitch from its outer bumps, and the VSS array sits half a pitch
-# east of it. A bump feeds the length of its strap under its pad.
-set pitch  [expr {round($bump_pitch * $dbu)}]
-set pad    [expr {round($bump_pad * $dbu)}]
-set m9     [$tech findLayer M9]
-set die    [$block getDieArea]
-set columns [expr {int(ceil(double([$die dx]) / $pitch))}]
-set rows    [expr {int(ceil(double([$die dy]) / $pitch))}]
-set left    [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2}]
-set bottom  [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
+# With the pins feed each rail is fed over the whole of its M9 pin
+# straps, as the sign-off command feeds it.
+set m9 [$tech findLayer M9]
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set straps {}
-  foreach bterm [$net getBTerms] {
+  set count 0
+  foreach bterm [[$block findNet $net_name] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         if {[$box getTechLayer] eq $m9} {
-          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          incr count
         }
       }
-      odb::dbBPin_destroy $bpin
     }
   }
-  set shift [expr {$net_name eq "VDD" ? 0 : $pitch / 2}]
+  dict set pin_straps $net_name $count
+}
 
-  # the strap nearest each column of the array takes its bumps
-  set port [lindex [$net getBTerms] 0]
-  set bpin [odb::dbBPin_create $port]
-  set bumps 0
-  for {set column 0} {$column < $columns} {incr column} {
-    set target [expr {$left + $shift + $column * $pitch}]
-    set best {}
-    foreach strap $straps {
-      set distance [expr {abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $target)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
-        set best [list $distance $strap]
+# With the bumps feed each rail is fed from bumps on M9 at IR_BUMP_PITCH
+# in both directions. The VDD array is centred on the die, so that no
+# edge lies more than half a pitch from its outer bumps, and the VSS
+# array sits half a pitch east of it. A bump feeds the length of its
+# strap under its pad. The pin shapes lie over the straps' own wires, so
+# the straps stay when the pins are removed.
+if {$feed eq "bumps"} {
+  set pitch   [expr {round($bump_pitch * $dbu)}]
+  set pad     [expr {round($bump_pad * $dbu)}]
+  set die     [$block getDieArea]
+  set columns [expr {int(ceil(double([$die dx]) / $pitch))}]
+  set rows    [expr {int(ceil(double([$die dy]) / $pitch))}]
+  set left    [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2}]
+  set bottom  [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $m9} {
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+        odb::dbBPin_destroy $bpin
       }
     }
-    if {$target > [$die xMax] || [lindex $best 0] > $pitch / 4} {
-      continue
+    set shift [expr {$net_name eq "VDD" ? 0 : $pitch / 2}]
+
+    # the strap nearest each column of the array takes its bumps
+    set port [lindex [$net getBTerms] 0]
+    set bpin [odb::dbBPin_create $port]
+    set bumps 0
+    for {set column 0} {$column < $columns} {incr column} {
+      set target [expr {$left + $shift + $column * $pitch}]
+      set best {}
+      foreach strap $straps {
+        set distance [expr {abs(([lindex $strap 0] + [lindex $strap 2]) / 2 - $target)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+          set best [list $distance $strap]
+        }
+      }
+      if {$target > [$die xMax] || [lindex $best 0] > $pitch / 4} {
+        continue
+      }
+      lassign [lindex $best 1] x0 y0 x1 y1
+      for {set row 0} {$row < $rows} {incr row} {
+        set y [expr {$bottom + $row * $pitch}]
+        odb::dbBox_create $bpin $m9 $x0 [expr {max($y - $pad / 2, $y0)}] $x1 [expr {min($y + $pad / 2, $y1)}]
+        incr bumps
+      }
     }
-    lassign [lindex $best 1] x0 y0 x1 y1
-    for {set row 0} {$row < $rows} {incr row} {
-      set y [expr {$bottom + $row * $pitch}]
-      odb::dbBox_create $bpin $m9 $x0 [expr {max($y - $pad / 2, $y0)}] $x1 [expr {min($y + $pad / 2, $y1)}]
-      incr bumps
-    }
+    $bpin setPlacementStatus FIRM
+    puts "ir: $net_name fed from $bumps bumps on M9 at $bump_pitch um"
   }
-  $bpin setPlacementStatus FIRM
-  puts "ir: $net_name fed from $bumps bumps on M9 at $bump_pitch um"
+} else {
+  foreach net_name {VDD VSS} {
+    puts "ir: $net_name fed over its [dict get $pin_straps $net_name] M9 pin straps"
+  }
 }
 
 # ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
-# Cells take the workload's power. The table macros take their
-# estimate, since their Liberty gives a typical view only.
+# Cells take the workload's power. Each table macro takes the workload's
+# figure plus its estimate, as the sign-off configuration adds it.
 set instance_power {}
 set file [open $::env(IR_POWER_TSV)]
 gets $file
@@ -251,7 +292,8 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-set cell_watts 0.0
+set cell_watts  0.0
+set table_watts 0.0
 set table_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -259,22 +301,24 @@ foreach inst [$block getInsts] {
   if {$master eq "mcr_part" || [string match ir_* $name]} {
     continue
   }
-  if {[string match fakeram7_2048x39 $master]} {
-    set watts [expr {$table_mw * 1e-3}]
-    incr table_count
-  } elseif {[dict exists $instance_power $name]} {
+  set watts 0.0
+  if {[dict exists $instance_power $name]} {
     set watts [dict get $instance_power $name]
-    set cell_watts [expr {$cell_watts + $watts}]
+  }
+  if {$master eq "fakeram7_2048x39"} {
+    set watts [expr {$watts + $table_mw * 1e-3}]
+    set table_watts [expr {$table_watts + $watts}]
+    incr table_count
   } else {
-    set watts 0.0
+    set cell_watts [expr {$cell_watts + $watts}]
   }
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
 }
 foreach {load watts} $part_loads {
   set_pdnsim_inst_power -inst [$load getName] -power $watts
 }
-puts [format "ir: cells %.2f mW, %d table macros at %.2f mW, partitions at %.2f mW" \
-  [expr {$cell_watts * 1e3}] $table_count $table_mw $part_mw]
+puts [format "ir: cells %.2f mW, %d table macros %.2f mW, partitions %.2f mW each" \
+  [expr {$cell_watts * 1e3}] $table_count [expr {$table_watts * 1e3}] $part_mw]
 
 # ----------------------------------------------------------------------
 # Analysis
