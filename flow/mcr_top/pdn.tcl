@@ -16,13 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------
 
 # Rails come up to M7 in one stack, so the spine and the port strips
-# need no M5 or M6 straps that would cross the partitions' copy pins
+# need no M5 or M6 straps that would cross the partitions' copy pins.
+# M8 and M9 carry no signals, so their straps repeat every 10.8 um, since
+# the kit caps their width at 2 um. At 21.6 um the VSS edge beyond the last
+# bump column missed the top's drop share.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.70
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 9.200 -pitch 21.60 -offset 5.40
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 9.200 -pitch 21.60 -offset 5.40
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 5.40
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.800 -pitch 10.80 -offset 5.40
 
 # V6 and V8 cuts need more than the default array pitch (deck spacing)
 add_pdn_connect -grid core -layers {M1 M2}
