@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# idle_power.tcl    Partition power of one activity window
+# idle_power.tcl    Block power of one activity window
 # ----------------------------------------------------------------------
 
 proc figure {name value} {
@@ -11,7 +11,8 @@ proc stop {message} {
   exit 2
 }
 
-foreach name {POWER_LIBS POWER_NETLIST POWER_SPEF POWER_SDC POWER_VCD POWER_SCOPE POWER_REPORT} {
+foreach name {POWER_LIBS POWER_DESIGN POWER_NETLISTS POWER_SPEF POWER_PARTITIONS POWER_PART_SPEF
+              POWER_SDC POWER_VCD POWER_SCOPE POWER_REPORT POWER_INSTANCES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
@@ -24,11 +25,26 @@ foreach name {POWER_LIBS POWER_NETLIST POWER_SPEF POWER_SDC POWER_VCD POWER_SCOP
 foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(POWER_NETLIST)
-if {![link_design mcr_part]} {
-  stop "link_design mcr_part failed"
+foreach netlist $::env(POWER_NETLISTS) {
+  read_verilog $netlist
 }
+if {![link_design $::env(POWER_DESIGN)]} {
+  stop "link_design $::env(POWER_DESIGN) failed"
+}
+
+# ----------------------------------------------------------------------
+# Parasitics, each partition's under its instance
+# ----------------------------------------------------------------------
+
 read_spef $::env(POWER_SPEF)
+foreach instance $::env(POWER_PARTITIONS) {
+  if {[llength [get_cells -quiet $instance]] != 1} {
+    stop "no partition instance $instance"
+  }
+  read_spef -path $instance $::env(POWER_PART_SPEF)
+}
+figure partitions [llength $::env(POWER_PARTITIONS)]
+
 set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
@@ -48,7 +64,7 @@ if {[regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
 }
 
 # ----------------------------------------------------------------------
-# Power by group
+# Power by library group
 # ----------------------------------------------------------------------
 
 with_output_to_variable power {report_power -digits 6}
@@ -63,6 +79,31 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
   }
   figure [string tolower $group] $total
 }
+
+# ----------------------------------------------------------------------
+# Power of every instance
+# ----------------------------------------------------------------------
+
+# The clock pin's toggle density is written beside each register, so that
+# registers on an ungated branch can be told from the idle window alone
+set scene [sta::cmd_scene]
+set channel [open $::env(POWER_INSTANCES) w]
+puts $channel "instance\tcell\tinternal\tswitching\tleakage\ttotal\tclock_density"
+set count 0
+foreach instance [get_cells -hierarchical *] {
+  set cell [get_property $instance ref_name]
+  if {[get_property $instance is_hierarchical] || [regexp {^(FILLER|DECAP|TAPCELL)} $cell]} continue
+  set density ""
+  set clock_pins [get_pins -quiet -of_objects $instance -filter "is_clock == 1"]
+  if {[llength $clock_pins] == 1} {
+    set density [lindex [get_property $clock_pins activity] 0]
+  }
+  lassign [sta::instance_power $instance $scene] internal switching leakage total
+  puts $channel "[get_full_name $instance]\t$cell\t$internal\t$switching\t$leakage\t$total\t$density"
+  incr count
+}
+close $channel
+figure instances $count
 
 puts "POWER DONE"
 exit 0
