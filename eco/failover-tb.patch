@@ -1,6 +1,6 @@
 diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
---- a/model/mcr_model.sv
-+++ b/model/mcr_model.sv
+--- a/model/mcr_model.sv	2026-12-23 12:04:48.209003367 +0000
++++ b/model/mcr_model.sv	2026-12-23 12:04:48.211712818 +0000
 @@ -30,7 +30,7 @@
    localparam logic [3:0] O_REDIRECTS = 4'h9;
  
@@ -358,8 +358,8 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
      function void check_drops(int link, int cls, int counted);
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv
-+++ b/tb/mcr_tb.sv
+--- a/tb/mcr_tb.sv	2026-12-23 12:04:48.208273220 +0000
++++ b/tb/mcr_tb.sv	2026-12-23 12:04:48.211489189 +0000
 @@ -540,17 +540,19 @@
      logic done;
      logic error;
@@ -384,7 +384,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1724,6 +1726,292 @@
+@@ -1724,6 +1726,424 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -674,23 +674,160 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +  endtask
 +
 +  // ----------------------------------------------------------------------
++  // Test: every backup number and every refusal condition
++  // ----------------------------------------------------------------------
++
++  // Link n of every partition, one cell at a time
++  task automatic backup_round(int n, int backup, int cls);
++    for (int p = 0; p < PARTS; p++)
++      link_write(p * PART_LINKS + n, O_FAILOVER, down_to(backup));
++    link_check(n, O_FAILOVER);
++    send(cls % 2, 100 + n, cls);
++    send_wait();
++    drain();
++  endtask
++
++  task automatic test_backups();
++    logic [31:0] value;
++    int mask_pair[2] = '{1, 14};
++    int backed_pair[2] = '{4, 11};
++
++    for (int n = 0; n < PART_LINKS; n++)
++      program_group(100 + n, links_of(n, n + 16, n + 32, n + 48));
++
++    // Each bit of the backup number seen at both values: the two backups
++    // of a round differ in bit b alone, and neither is the link
++    for (int n = 0; n < PART_LINKS; n++) begin
++      for (int b = 0; b < 4; b++) begin
++        int other = n ^ (1 << ((b + 1) % 4));
++        backup_round(n, other, b);
++        backup_round(n, other ^ (1 << b), (b + 1) % 4);
++      end
++      for (int p = 0; p < PARTS; p++)
++        link_write(p * PART_LINKS + n, O_FAILOVER, 32'h0);
++      send(0, 100 + n, 0);
++      send_wait();
++      drain();
++    end
++    for (int n = 0; n < LINKS; n++) begin
++      check_redirects(n);
++      link_read(n, O_REDIRECTS, value);
++      if (value != 8) fail($sformatf("link %0d: REDIRECTS %0d after 8 redirected copies", n, value));
++    end
++    for (int n = 0; n < LINKS; n++) check_link_counters(n);
++
++    // The backup is the link itself
++    for (int n = 0; n < LINKS; n++)
++      failover_refusal(n, down_to(n));
++
++    // The backup is down, with no other link down. The two down links of
++    // each write differ from each other in every bit of the backup number.
++    for (int n = 0; n < LINKS; n++) begin
++      int first = n - n % PART_LINKS;
++      foreach (mask_pair[m]) begin
++        int down_link = first + (n % PART_LINKS ^ mask_pair[m]);
++        link_write(down_link, O_FAILOVER, down_to(down_link ^ 2));
++        failover_refusal(n, down_to(down_link));
++        link_write(down_link, O_FAILOVER, 32'h0);
++      end
++    end
++
++    // The link backs a down link, and its own backup is up. Each down
++    // link names two backups that differ from each other in every bit.
++    for (int n = 0; n < LINKS; n++) begin
++      int first = n - n % PART_LINKS;
++      foreach (backed_pair[m]) begin
++        int down_link = first + (n % PART_LINKS ^ backed_pair[m]);
++        link_write(down_link, O_FAILOVER, down_to(n));
++        failover_refusal(n, down_to(n ^ 8));
++        link_write(down_link, O_FAILOVER, 32'h0);
++      end
++      link_write(n, O_FAILOVER, down_to(n ^ 8));
++      link_write(n, O_FAILOVER, 32'h0);
++    end
++
++    // Two conditions in one write
++    for (int n = 0; n < LINKS; n += 5) begin
++      int first = n - n % PART_LINKS;
++      int down_link = first + (n % PART_LINKS ^ 3);
++      link_write(down_link, O_FAILOVER, down_to(n));
++      failover_refusal(n, down_to(down_link));
++      failover_refusal(n, down_to(n));
++      link_write(down_link, O_FAILOVER, {24'h0, 4'(down_link), 4'h0});
++      link_check(down_link, O_FAILOVER);
++    end
++
++    for (int n = 0; n < LINKS; n++) link_check(n, O_FAILOVER);
++    for (int n = 0; n < PART_LINKS; n++) send(n % 2, 100 + n, n % 4);
++    send_wait();
++    drain();
++    for (int n = 0; n < LINKS; n += 3) check_link_counters(n);
++    check_top_counters();
++  endtask
++
++  // ----------------------------------------------------------------------
++  // Test: refused FAILOVER writes cut by a core reset
++  // ----------------------------------------------------------------------
++
++  // A write that names the link itself as its backup is refused in any
++  // state, so it stays refused on whichever side of the reset it lands
++  task automatic test_refusal_reset();
++    bit came;
++    logic [31:0] rdata;
++    logic error;
++    int step = 1;
++    int span;
++    int answered = 0;
++    void'($value$plusargs("step=%d", step));
++    span = $rtoi(16.0 * ring_ns / clk_ns) + 8;
++
++    for (int offset = 0; offset < span; offset += step) begin
++      int link = (7 * offset + 2) % LINKS;
++      core_reset_during(1, 1 + link / PART_LINKS, link_addr(link, O_FAILOVER), down_to(link),
++                        offset, came, rdata, error);
++      if (came && error !== 1'b1)
++        fail($sformatf("offset %0d: refused FAILOVER write for link %0d cut by a core reset answered without the error flag",
++                       offset, link));
++      if (came && rdata !== 32'h0)
++        fail($sformatf("offset %0d: refused FAILOVER write for link %0d answered with data %08h", offset, link, rdata));
++      if (came && error === 1'b1) answered++;
++      link_check(link, O_FAILOVER);
++    end
++    $display("refused FAILOVER writes cut by a core reset: %0d answered with the error flag", answered);
++
++    // The partition still redirects after all of them
++    program_group(100, links_of(2, 9));
++    link_write(2, O_FAILOVER, down_to(9));
++    for (int i = 0; i < 8; i++) send(i % 2, 100, i % 4);
++    send_wait();
++    drain();
++    check_redirects(2);
++    check_link_counters(9);
++  endtask
++
++  // ----------------------------------------------------------------------
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1830,6 +2118,7 @@
+@@ -1830,6 +2250,9 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
 +      "failover":   test_failover();
++      "backups":    test_backups();
++      "refusal_reset": test_refusal_reset();
        default:      fail($sformatf("no test named %s", test_name));
      endcase
      finish_run();
 diff -ruN a/tb/tests b/tb/tests
---- a/tb/tests
-+++ b/tb/tests
-@@ -10,3 +10,5 @@
+--- a/tb/tests	2026-12-23 12:04:48.208806698 +0000
++++ b/tb/tests	2026-12-23 12:04:48.211397317 +0000
+@@ -10,3 +10,8 @@
  +test=random +seed=1 +ring_ns=2 +cycles=30000
  +test=random +seed=2 +ring_ns=2 +cycles=30000
  +test=random +seed=3 +ring_ns=10
 ++test=failover +ring_ns=2
 ++test=failover +ring_ns=10 +seed=2
+++test=backups +ring_ns=2
+++test=refusal_reset +ring_ns=2
+++test=refusal_reset +ring_ns=10 +step=2
