@@ -13,4 +13,6 @@ part_views = "build/mcr_part-failover/abstract"
 [[extra_bench]]
 top      = "mcr_tb"
 files    = ["build/tb-rev2/model/mcr_model.sv", "build/tb-rev2/tb/mcr_tb.sv"]
-plusargs = ["+test=failover +ring_ns=2", "+test=failover +ring_ns=10 +seed=2"]
+plusargs = ["+test=failover +ring_ns=2", "+test=failover +ring_ns=10 +seed=2",
+            "+test=backups +ring_ns=2", "+test=refusal_reset +ring_ns=2",
+            "+test=refusal_reset +ring_ns=10 +step=2"]
