@@ -1,0 +1,112 @@
+..
+   ----------------------------------------------------------------------
+   failover-bench.rst    Failover bench against its mutant survivors
+   ----------------------------------------------------------------------
+
+=========================================
+Run record: failover bench and survivors
+=========================================
+
+1 Failure
+=========
+
+The failover partition's whole sign-off run (run 3) failed mutants alone,
+with 25 of 30 caught over all modules (83.3%, bar 85%) and 18 of 20 in control
+logic. The survivors of that run are given in the table below. The mutants are
+drawn in ``dut.u_part0``, so a link number is one of links 0 to 15.
+
+====== ======= ========================== =====================================================
+Mutant Draw    Place                      Change
+====== ======= ========================== =====================================================
+1      all     ``mcr_part.sv`` 229        link 2's self and down-backup terms of ``refused``
+                                          stuck at 1
+9      all     ``mcr_clock_gate.sv`` 12   link 6's slice clock-gate enable stuck at 1
+13     all     ``mcr_part.sv`` 239        bit 1 of link 14's ``link_backup`` stuck at 0
+14     all     ``mcr_link_slice.sv`` 71   reset value of link 7's ``write_addr``, bit 4 inverted
+22     all     ``mcr_part.sv`` 270        bit 1 of link 0's ``remap_backup`` stuck at 0
+91     control ``mcr_link_dequeue.sv`` 60 link 8's ``held_syndrome`` load enable stuck at 1
+92     control ``mcr_part.sv`` 229        bit 3 of the backup number stuck at 0 where link 5's
+                                          refusal looks up ``link_down``
+====== ======= ========================== =====================================================
+
+2 Cause
+=======
+
+The failover runs used few backup numbers (4 to 11, 40 and 47), took no link
+down to a backup with bit 1 set at links 0 and 14, never wrote link 2 down,
+and tested the down-backup refusal only with backups below 8. The mutants'
+netlist gives every link its own copy of the refusal terms and of the
+``link_down`` lookup, so each link needs its own cases.
+
+Mutants 9, 14 and 91 change no port and no ring register. Their reasons are
+written in the bench's own documentation (``tb/README.rst``). The base
+partition's run also left mutant 108 (``queued`` stuck at 1), which only holds
+the slice clock gate open.
+
+3 Fix
+=====
+
+A new run, ``+test=backups +ring_ns=2``, takes link n of every partition down
+to two backups that differ in one bit, for each bit, with one cell each. It
+then writes each refusal condition alone for every link, with two down links
+that differ in every bit of the backup number, and two conditions in one
+write. Before the design was touched, the four mutants of the failover
+refusal and remap were made by hand in a copy of the RTL in
+``build/h1/rtl-mut`` and run in the simulator. Each failed the new run, and
+the old failover runs still missed mutant 92 there as at sign-off::
+
+   test=backups,ring_ns=2,h1_mutant=92        10.71 s  BENCH FAIL
+   test=failover,ring_ns=2,h1_mutant=92       3.48 s  BENCH PASS
+   BENCH ERROR 10116000: ring hop 1 addr 0058 data 000000d1 answered done 1 error 1
+
+A second run, ``+test=refusal_reset``, writes a link down to itself (refused
+in any state) and cuts the write with a core reset at every ``clk`` offset of
+the transfer. It was run first on the RTL of the failover patch at commit
+8b3ace5 (copy in ``build/h1/rev2-rtl-before``, bench built in
+``build/h1/bench-before``). It failed at both ring clocks. The answer carried
+no error flag and echoed the write::
+
+   BENCH ERROR 637000: offset 9: refused FAILOVER write for link 1 cut by a core reset answered without the error flag
+   BENCH ERROR 637000: offset 9: refused FAILOVER write for link 1 answered with data 00000011
+   refused FAILOVER writes cut by a core reset: 32 answered with the error flag
+   BENCH ERROR 4611000: offset 38: refused FAILOVER write for link 12 cut by a core reset answered without the error flag
+   refused FAILOVER writes cut by a core reset: 81 answered with the error flag
+
+The patch was then changed at commit 575e43a so that the ring node keeps its
+refusal flag through a core reset. On that RTL both runs pass::
+
+   refused FAILOVER writes cut by a core reset: 41 answered with the error flag
+   BENCH PASS
+   refused FAILOVER writes cut by a core reset: 89 answered with the error flag
+   BENCH PASS
+
+4 Result
+========
+
+The narrowed sign-off run ``--only design,bench,mutants`` of the failover
+partition in ``build/h1/part-fo`` (RTL of commit 575e43a) passed design and
+bench (16 of 16 runs) and caught 28 of 30 mutants over all modules and 19 of
+20 in control logic. The figures before and after are given in the table
+below.
+
+=============================== ====================== ======================
+Figure                          Run 3                  ``build/h1/part-fo``
+=============================== ====================== ======================
+mutants caught, all modules     25 of 30 (83.3%)       28 of 30 (93.3%)
+mutants caught, control logic   18 of 20 (90%)         19 of 20 (95%)
+own bench alone, all / control  80.0% / not reported   80.0% / 85.0%
+survivors                       1, 9, 13, 14, 22, 91,  9, 14, 91
+                                92
+reset-cut refusals answered     not run                41 and 89, all with
+                                                       the error flag
+=============================== ====================== ======================
+
+Mutant 1 was caught by ``test=refusal_reset,ring_ns=2`` (its closing
+redirect of link 2), and mutants 13, 22 and 92 by ``test=backups``. The
+mutants check still reports a failure, because the open row
+``mcr_part-failover:mutants`` in the list of open items no longer fails and
+must be removed. The bench and mutants steps took 5 min 44 s together at four
+jobs. The whole landing check was not run with the new step, because its
+other steps take more jobs than were free. The failover top's bench with the
+new runs (``--only design,bench`` in ``build/h1/top-fo``) passed 16 of 16
+runs. The base bench is unchanged, so its runs were not repeated.
