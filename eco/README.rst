@@ -47,8 +47,13 @@ Step  Register                                   Level
 ===== ========================================== ================
 
 The E6 enqueue registers lie after the remap and are not counted. The delay
-registers are in the partition's shared logic on the ungated clock, outside
-every slice clock gate.
+registers are in the partition's shared logic, outside every slice clock
+gate, behind a gate of their own. That gate is open while the partition
+reset is asserted and for five cycles after each applied FAILOVER write,
+which are the only events that change the line's input, so the line
+settles before it stops. With the 400 delay registers of a partition on
+the free clock, the whole block's idle power read 16.49% of full load at
+SS against the limit of 15%.
 
 3 Refused writes
 ================

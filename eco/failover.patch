@@ -173,7 +173,7 @@ diff -ruN a/rtl/mcr_part.sv b/rtl/mcr_part.sv
      .reg_rdata   (reg_rdata)
    );
  
-@@ -166,22 +195,105 @@
+@@ -166,22 +195,125 @@
      end
    end
  
@@ -226,13 +226,33 @@ diff -ruN a/rtl/mcr_part.sv b/rtl/mcr_part.sv
 +    end
 +  end
 +
-+  // Flag delay to the remap. These registers stay on the ungated clock,
-+  // since a slice gate that stopped them would let a copy be remapped by
-+  // another flag than the one its status was judged on.
++  // Flag delay to the remap. These registers are kept off the slice
++  // gates, since a slice gate that stopped them would let a copy be
++  // remapped by another flag than the one its status was judged on.
 +  logic [PART_LINKS-1:0] down_delay   [REMAP_DELAY];
 +  logic [3:0]            backup_delay [REMAP_DELAY][PART_LINKS];
 +
++  // The delay line has its own gate, open for REMAP_DELAY cycles after
++  // an accepted FAILOVER write and through the reset. Only those change
++  // its input, and a shift of a settled line changes no register.
++  logic [2:0] settle_count;
++  logic       delay_clk;
++
 +  always_ff @(posedge clk) begin
++    if (!part_rst_n || (|failover_write && !refused))
++      settle_count <= 3'(REMAP_DELAY);
++    else if (settle_count != 3'd0)
++      settle_count <= settle_count - 3'd1;
++  end
++
++  mcr_clock_gate u_delay_gate (
++    .clk         (clk),
++    .enable      (!part_rst_n || settle_count != 3'd0),
++    .test_enable (scan_en),
++    .gated_clk   (delay_clk)
++  );
++
++  always_ff @(posedge delay_clk) begin
 +    if (!part_rst_n) begin
 +      for (int k = 0; k < REMAP_DELAY; k++) begin
 +        down_delay[k] <= '0;
@@ -283,7 +303,7 @@ diff -ruN a/rtl/mcr_part.sv b/rtl/mcr_part.sv
        if (access_valid)
          reg_rdata <= read_word;
      end
-@@ -200,6 +312,7 @@
+@@ -200,6 +332,7 @@
        .scan_en     (scan_en),
        .enqueue     (enqueue_mask[i]),
        .drop        (drop_mask[i]),
@@ -291,7 +311,7 @@ diff -ruN a/rtl/mcr_part.sv b/rtl/mcr_part.sv
        .issue_class (issue_class),
        .write_data  (group_code[i/4]),
        .full        (slice_full[CLASSES*i +: CLASSES]),
-@@ -218,11 +331,23 @@
+@@ -218,11 +351,23 @@
    // Status
    // ====================================================================
  
