@@ -79,7 +79,7 @@ ci_step = if $(2); then echo "PASS $(1)" >> $(CI_LOG); else echo "FAIL $(1)" >> 
 .PHONY: ci ci-layout ci-early ci-own
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	-@$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-part
+	-@$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-part ci-function-failover
 	-@$(MAKE) --no-print-directory ci-layout ci-early ci-own
 	@cat $(CI_LOG)
 	@echo "$$(grep -c '^PASS' $(CI_LOG)) passed, $$(grep -c '^FAIL' $(CI_LOG)) failed"
@@ -97,6 +97,16 @@ ci-function-top:
 
 ci-function-part:
 	@$(call ci_step,signoff-part-function,signoff run signoff/mcr_part.toml --only $(PART_FUNCTION) $(CI_CHECK)/part)
+
+# The failover partition's patch, design, bench and mutants, beside the two
+# levels on a smaller share
+FAILOVER_FUNCTION := design,bench,mutants
+
+.PHONY: ci-function-failover
+ci-function-failover:
+	@$(call ci_step,failover-patch,$(MAKE) --no-print-directory rev2-bench-copy > $(BUILD)/ci/failover-patch.log)
+	@$(call ci_step,signoff-failover-function,signoff run signoff/mcr_part.toml -D variant=failover \
+	  --only $(FAILOVER_FUNCTION) -j 4 --out $(BUILD)/ci/part-failover)
 
 # The partition through global placement, its gates and the equivalence run
 ci-layout:
@@ -132,25 +142,7 @@ ci-own:
 
 include flow/signoff.mk
 
-.PHONY: handoff
-
-# Views for the chip's integration, copied from the finished levels of
-# both revisions
-HANDOFF := $(BUILD)/handoff
-
-# $(call handoff_level,PART_BUILD,TOP_BUILD,OUT)
-handoff_level = mkdir -p $(3)/mcr_part $(3)/mcr_top && \
-  cp $(1)/final.gds $(1)/final.v $(1)/final.spef $(1)/abstract/mcr_part.lef $(1)/abstract/mcr_part_*.lib $(3)/mcr_part/ && \
-  cp $(PART_SDC) constraints/mcr_part_shift.sdc $(3)/mcr_part/ && \
-  cp $(2)/final.gds $(2)/final.v $(2)/final.spef $(3)/mcr_top/ && \
-  cp $(TOP_SDC) $(TOP_SHIFT) $(3)/mcr_top/
-
-handoff: finish-part abstract-part final-top abstract-top rev2-final-top
-	@rm -rf $(HANDOFF)
-	@$(call handoff_level,$(PART_BUILD),$(TOP_BUILD),$(HANDOFF)/base)
-	cp $(TOP_BUILD)/abstract/mcr_top.lef $(TOP_BUILD)/abstract/mcr_top_*.lib $(HANDOFF)/base/mcr_top/
-	@$(call handoff_level,$(BUILD)/mcr_part-failover,$(BUILD)/mcr_top-failover,$(HANDOFF)/failover)
-	@ls -l $(HANDOFF)/*/*
+include flow/handoff.mk
 
 # The top's channels between partitions (limit 12 um) and their
 # orientation, on the final layout, and the same check made to fail on a

@@ -32,11 +32,30 @@ clk         0.943 ns (1.06 GHz)  10 ns      enters on the north edge at the
 ring_clk    10 ns (100 MHz)      10 ns      asynchronous to ``clk``
 =========== ==================== ========== =====================================
 
-The block's insertion delay from the ``clk`` port to its registers is at most
-595 ps at the slow corner, with at most 100 ps of skew, so that it balances
-with the link egress blocks beside it. The chip's tree should deliver ``clk``
-to the port with that balance in mind. Both clocks must run during every
-reset.
+The block's insertion delay from the ``clk`` port to its registers must stay
+at most 595 ps at the slow corner, with at most 100 ps of skew, so that it
+balances with the link egress blocks beside it. The measured figures at the
+slow corner are given in the table below. The chip's tree should deliver
+``clk`` to the port with the flat insertion in mind. Both clocks must run
+during every reset.
+
+=================================== ========= ======================================
+Figure (SS, ``clk``)                Value     Run
+=================================== ========= ======================================
+insertion, all registers (flat)     430 ps    own flat timing on the final netlists
+skew, all registers (flat)          47 ps     own flat timing on the final netlists
+trunk, port to partition pins       157.5 ps  top tree stage (``build/mcr_top``,
+                                              mean of the four ``clk`` pins)
+partition, pin to its registers     211.3 ps  partition finish stage (mean over
+                                              6,086 registers, 18 ps spread)
+top registers, insertion and skew   381 ps,   sign-off run of the top
+                                    50 ps     (``build/signoff/mcr_top``)
+=================================== ========= ======================================
+
+The port budgets of section 4 count from the mean arrival at the block's
+registers, so a chip tree that balances the port against the egress blocks'
+clock pins must allow for the flat insertion. ``ring_clk`` is not balanced
+against anything outside the block.
 
 3 Resets
 ========
@@ -86,28 +105,70 @@ centre line. Inputs are characterised for a BUFx4 driver and outputs for a
 functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode
 both are held at 1 and both clocks run at 10 ns.
 
+The budgets are those of the Sambar-MCR specification. At the top they are
+taken as given, since the block owns no path outside itself. The
+partition's budgets are derived from the top's: the top drives the issue
+bus from its registers at the spine centre over about 240 um of wire
+(400 ps), and each copy port runs straight to the top's port through a
+BUFx4 port buffer and the 4 um strip (380 ps plus 60 ps, 440 ps).
+
+The block's pins lie on the edges given in the table below.
+
+======== ===================================== ====== ========== ==============================
+Edge     Ports                                 Layer  Pitch      Placement
+======== ===================================== ====== ========== ==============================
+north    ``copy_*`` of links 0 to 31, ``clk``  M5     0.288 um   each copy pin straight above
+                                                                 its partition pin, ``clk`` at
+                                                                 the centre line
+south    ``copy_*`` of links 32 to 63          M5     0.288 um   each below its partition pin
+west     ``ing0_*``, ``ing1_*``, ``ring_*``,   M4     0.144 um   within the spine's west end,
+         resets, ``ring_clk``, ``scan_*``,            or more    grouped by bus
+         ``test_mode``
+======== ===================================== ====== ========== ==============================
+
+Pins are 0.024 um wide and 0.2 um deep on M5. The copy pins of a link lie
+together, in the order ``copy_valid``, ``copy_ready`` and the 57 bits of
+``copy_desc``, so that the egress block beside each link can route to them
+without crossing.
+
+4.1 Scan
+--------
+
+The block has 41 scan chains, shifted with ``scan_en`` and ``test_mode`` at 1
+and both clocks at 10 ns. Bits 0 to 3 of ``scan_in`` and ``scan_out`` are the
+top's core chains and bit 4 its ring chain. Bits 5 + 9p to 13 + 9p are the
+chains of partition ``p`` (``u_part0`` to ``u_part3``), eight on ``clk`` and
+the last on ``ring_clk``. The ring chains are bits 4, 13, 22, 31 and 40.
+There is no timed capture mode.
+
 5 Hand-off views
 ================
 
-The hand-off consists of the views below, for each revision, built by
-``make handoff`` from a clean checkout into ``build/handoff/base`` and
-``build/handoff/failover``. The top's own LEF and Liberty views are built for
-the base revision. The failover revision keeps the same outline and pins, so
-the base LEF serves it, but its timing views have not been written yet.
+The hand-off consists of the views below, for each revision and each level
+(``mcr_top`` and ``mcr_part``), built by ``make handoff`` into
+``build/handoff/base`` and ``build/handoff/failover``. Both revisions have the
+same outline and pins, and each has its own timing views. The files, how
+they were written and how they were read back are described in the
+Sambar-MCR hand-off notes.
 
 ================ ==============================================================
 View             Contents
 ================ ==============================================================
-GDS              the whole block, partitions merged
+GDS              the whole block, partitions merged; the macros are empty cells
 LEF              outline, pins and blockages, for the chip's placement
-Liberty          timing model at the slow (SS, 0.63 V, 100 C) and fast corners
+Liberty          timing model at SS (0.63 V, 100 C), TT and FF, one corner a
+                 session
 netlist          the routed Verilog netlist of the top with the partitions
-SPEF             parasitics of the top and of the partition
-SDC              the block's constraints by mode (func and shift)
+SPEF             one extraction per level under each corner's name, since the
+                 kit has one set of extraction rules
+SDC              each mode's constraints (func and shift) as written on the
+                 final layout
 ================ ==============================================================
 
-The partition's own abstract and timing views are built in the same run and
-are used inside the block only.
+The timing models' clock-to-output arcs carry no derate, so the chip must
+apply its own on-chip variation to them. Every figure that rests on the
+macros' typical-only views is an estimate. The partition's views are used
+inside the block only.
 
 6 Programming
 =============
@@ -128,18 +189,38 @@ follows.
    clamped to 1 to 10.
 #. Clear the counters by writing them, then start cell traffic.
 
-A frame that comes back with the error flag was not performed, and a table
+The ring enters and leaves on the west edge and passes the top (hop 0) and
+then ``u_part0`` to ``u_part3`` (hops 1 to 4). A frame that comes back with the error flag was not performed, and a table
 write that comes back with it must be read back or written again, both
 halves. A core reset also discards a staged half 0, so a pair of table writes
 that a core reset falls between must be written again from half 0. A frame that comes back with ``done`` at 0 named
 no node.
 
+6.1 Failover revision
+---------------------
+
+The failover revision changes only the partition's logic. Outline, pins,
+macro placement, clocks and resets are those of the base revision, and the
+partition's revision register reads 0x4D50_0002 in place of 0x4D50_0001.
+Each link has a FAILOVER register (down flag and backup link) and a
+REDIRECTS counter. Software must keep to the rules below.
+
+* A FAILOVER write that would make a link its own backup, name a down link
+  as a backup, or set the down flag of a link that a down link uses as its
+  backup comes back with the error flag and is not applied. A write that
+  clears a down flag is never refused.
+* A refused FAILOVER write that is cut by a core reset comes back with the
+  error flag in every case, and the register is cleared by the reset.
+* A table write that comes back with the error flag after a core reset has
+  left the group with either its old bitmap or its new one, wholly. Software
+  must read the group back or write both halves again.
+
 7 Power
 =======
 
 The block's supply mesh lies on M8 and M9, with its supply pins (``VDD`` and
-``VSS``) on the M9 straps at a pitch of 21.6 um, and the chip's grid joins it
-there.
+``VSS``) on the M9 straps at a pitch of 10.8 um for each rail, and the chip's
+grid joins it there.
 The static drop limit of 3% per rail is shared as 2.0% in the top level and
 1.0% in each partition, so the chip's own drop to the block's mesh is outside
 that figure. The macro powers assumed are 1.2 mW for each of the 64 queue
@@ -155,9 +236,53 @@ of full load.
   cycle at each node that passes it and about six at the node that owns it.
 * The macro timing rests on typical-only views with a 10% derate, so the
   block's timing figures are estimates until the macros are characterised.
-* The kit gives M8 and M9 no resistance, so the block's drop figure covers M7
-  and below.
+* The kit gives M8 and M9 no resistance, so the drop figures take the sign-off
+  command's sheet resistances for them.
 * Only the shift mode of scan is constrained and signed off. The block has no
   timed capture mode.
 * The failover policy is not approved yet. Both revisions ship, and the chip
   must take the one that matches the software it runs.
+
+9 Power bumps and static drop
+=============================
+
+The block's supply mesh is fed from the chip's bumps on its M9 straps. The
+top grid has M7 straps of 0.544 um and M8 and M9 straps of 1.6 um, each
+repeating every 10.8 um for each rail, and every M9 strap is a supply pin.
+Both revisions share this grid, because their tops are laid out from the same
+grid script. The drop estimate of the block assumes the bump plan in the
+table below.
+
+============================== ===============================================
+Item                           Assumed
+============================== ===============================================
+pitch                          43.2 um in both directions, for each rail
+VDD array                      14 columns by 7 rows (98 bumps), centred on the
+                               die, first bump at (16.26, 19.30) um
+VSS array                      13 columns by 7 rows (91 bumps), 21.6 um east of
+                               the VDD array
+pad                            16 um, on the M9 strap nearest its column
+supply                         0.7 V
+============================== ===============================================
+
+The top's share of the 3% limit is 2.0% on each rail, and the partition's is
+1.0%. The top's figure is judged with each partition's current spread along
+its M6 supply straps, since a partition draws its current through its own
+grid. Its own drop is then added. The figures measured with that plan and
+with the chip's supply ideal on every M9 strap are given in the table below,
+from the layout run recorded in "mcr_top static drop and supply grid"
+(section 3). They rest on the estimated macro powers and on the sign-off
+command's sheet resistances.
+
+============================== =========== =========== ===========
+Feed                           Rail        Top         With partition
+============================== =========== =========== ===========
+bumps as assumed               VDD         0.799%      1.188%
+bumps as assumed               VSS         1.051%      1.404%
+ideal M9 straps                VDD         0.731%      1.120%
+ideal M9 straps                VSS         0.958%      1.311%
+============================== =========== =========== ===========
+
+A bump plan with a wider pitch, or with a rail's outer bump column further
+than about 40 um from the die's edge, must be checked again with
+``make ir-top-bumps`` and its settings.

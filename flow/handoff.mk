@@ -22,7 +22,7 @@ HANDOFF_CORNERS := slow typical fast
 # The failover top's LEF and Liberty come from the base top's rules, run
 # on its own build as rev2-final-top runs them
 rev2-abstract-top: rev2-final-top
-	@env COPY_LEAD=$(REV2_COPY_LEAD) $(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) abstract-top
+	@$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) abstract-top
 
 # ----------------------------------------------------------------------
 # Views

@@ -17,11 +17,11 @@ signoff_step = if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)
 
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
-.PHONY: signoff signoff-phase1 signoff-phase2 signoff-phase3 signoff-phase4 signoff-phase5 signoff-phase6
+.PHONY: signoff $(addprefix signoff-phase,1 2 3 4 5 6 7 8)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOG) $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@for phase in 1 2 3 4 5 6; do $(SIGNOFF_MAKE) -j 2 signoff-phase$$phase; done
+	@for phase in 1 2 3 4 5 6 7 8; do $(SIGNOFF_MAKE) -j 2 signoff-phase$$phase; done
 	@cat $(SIGNOFF_LOG)
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_LOG)) passed, $$(grep -c '^FAIL' $(SIGNOFF_LOG)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
@@ -32,7 +32,7 @@ signoff:
 
 .PHONY: so-layout-part so-layout-top so-layout-part-failover so-layout-top-failover so-bench-failover
 .PHONY: so-signoff-part so-signoff-part-failover so-signoff-top so-signoff-top-failover
-.PHONY: so-own-base so-own-failover so-own-checks so-top-checks
+.PHONY: so-own-base so-own-failover so-own-checks so-top-checks so-top-checks-failover
 
 so-layout-part:
 	@$(call signoff_step,layout-part,$(SIGNOFF_MAKE) finish-part abstract-part)
@@ -64,25 +64,45 @@ so-signoff-top-failover:
 so-own-base:
 	@$(call signoff_step,own-scripts,$(SIGNOFF_MAKE) own-signoff own-fails)
 
+# The failover own scripts run on the finished layouts directly, since a
+# layout target here could write the failover GDS again between its
+# partition's run and its top's
 so-own-failover:
-	@$(call signoff_step,own-scripts-failover,$(SIGNOFF_MAKE) rev2-own-signoff)
+	@$(call signoff_step,own-scripts-failover,$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) \
+	  OWN_BUILD=$(REV2_OWN_BUILD) own-signoff)
 
 so-own-checks:
 	@$(call signoff_step,own-checks,$(SIGNOFF_MAKE) -f tests/checks.mk checks checks-fail)
 
+# These read the top's own sign-off run (its workload power and its lvs
+# report), so they follow it
 so-top-checks:
 	@$(call signoff_step,channels,$(SIGNOFF_MAKE) check-channels-top check-channels-fails)
-	@$(call signoff_step,ir-top,$(SIGNOFF_MAKE) ir-top ir-top-fails)
+	@$(call signoff_step,ir-top,$(SIGNOFF_MAKE) ir-top ir-top-bumps ir-top-fails)
+	@$(call signoff_step,wells-top,$(SIGNOFF_MAKE) count-wells)
+
+REV2_TOP_RUN  := $(BUILD)/signoff/mcr_top-failover
+REV2_PART_RUN := $(BUILD)/signoff/mcr_part-failover
+
+so-top-checks-failover:
+	@$(call signoff_step,ir-top-failover,$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) \
+	  IR_TOP_POWER=$(REV2_TOP_RUN)/power/instances.tsv IR_TOP_PART=$(REV2_PART_RUN) ir-top ir-top-bumps)
+	@$(call signoff_step,wells-top-failover,$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) \
+	  WELLS_REPORT=$(REV2_TOP_RUN)/report.json count-wells)
 
 # ----------------------------------------------------------------------
 # Phases, two steps side by side
 # ----------------------------------------------------------------------
 
 # The failover bench runs first, because every failover layout step
-# patches its RTL copy again and would pull the files from under it
+# patches its RTL copy again and would pull the files from under it. No
+# layout step runs once the first sign-off run has started, because each
+# top's run needs its partition's run on the same GDS.
 signoff-phase1: so-layout-part so-bench-failover
 signoff-phase2: so-layout-top so-layout-part-failover
-signoff-phase3: so-layout-top-failover so-signoff-part
-signoff-phase4: so-signoff-part-failover so-own-base
-signoff-phase5: so-signoff-top so-own-failover so-own-checks
-signoff-phase6: so-signoff-top-failover so-top-checks
+signoff-phase3: so-layout-top-failover so-own-checks
+signoff-phase4: so-signoff-part
+signoff-phase5: so-signoff-part-failover so-own-base
+signoff-phase6: so-signoff-top so-own-failover
+signoff-phase7: so-signoff-top-failover so-top-checks
+signoff-phase8: so-top-checks-failover
