@@ -160,10 +160,12 @@ revision keeps.
 =========================
 
 The failover revision changes neither the frozen RTL nor the base's scripts.
-``git diff 844ef92 -- rtl`` is empty. Against the same commit, ``flow/`` holds
-two base changes: ``flow/signoff.mk`` (the closing run of both revisions)
-and the ``COPY_LEAD`` setting of the top's settings, whose default of 0
-keeps the base balance and which no revision sets now. Building the failover
+``git diff 844ef92 -- rtl`` is empty. The base changes to ``flow/`` since
+then serve both revisions alike: the closing run and the hand-off rules
+(``flow/signoff.mk``, ``flow/handoff.mk``), and the top grid with M8 and M9
+straps every 10.8 um (``flow/mcr_top/pdn.tcl``). The top's copy port lead,
+which the failover top once set to 20 ps, is back to a plain setting of 0 for
+both. Building the failover
 partition and top (``make rev2-part`` and ``make rev2-final-top``) left every
 stage stamp in ``build/mcr_part/stamps`` unchanged, so the base's layout
 stays current for make. Only the base floorplan DEFs that the frozen

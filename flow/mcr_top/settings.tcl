@@ -113,13 +113,9 @@ set max_skew          30
 # registers at the slow corner, as its routed layout reports it. The
 # top's registers are clocked this much after the partitions' clk pins,
 # plus a lead that the copy ports can be given. The lead trades slack
-# between copy_ready and the copy outputs, and a revision may set it from
-# the environment (COPY_LEAD, ps).
+# between copy_ready and the copy outputs.
 set part_insertion   218
 set copy_lead          0
-if {[info exists ::env(COPY_LEAD)]} {
-  set copy_lead $::env(COPY_LEAD)
-}
 set table_lead        40
 
 # ----------------------------------------------------------------------
