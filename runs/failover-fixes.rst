@@ -111,3 +111,27 @@ the core (limit 55%).
   new layouts, were not run.
 * The earlier record of an 8.3 ps setup miss at the base's balance was made
   against the first failover views and was not repeated.
+
+5 Gated flag delay line
+=======================
+
+The whole block's idle power read 16.49% of full load at SS in the failover
+revision against 15%, and its largest part over the base was the 400 flag
+delay registers of each partition on the free clock (1.80 mW in the idle
+window, ``runs/idle-power.rst``). The delay line now has a clock gate of its
+own, open through the partition reset and for five cycles after each applied
+FAILOVER write, which are the only events that change its input. The
+patched bench passed all 17 runs on the new RTL. The partition was laid out
+again at 8 threads, and the flow's final report gave the figures below.
+
+========================== ============== ==============
+Figure                     Refusal fix    Gated line
+========================== ============== ==============
+setup at SS (flow)         +70.8 ps       +75.8 ps
+hold at FF (flow)          +7.0 ps        +7.0 ps
+netlist utilisation        52.8%          52.9%
+routed cell area           9,407 um2      9,428 um2
+========================== ============== ==============
+
+The idle power, the mutants and the sign-off runs of the gated line are
+those of the closing run.

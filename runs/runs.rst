@@ -44,4 +44,16 @@ top after ring node fix               mcr_top  final     +14.5  0        +7.8  0
 top sign-off run 2                    mcr_top  sign-off  +20.5  0        +7.1  --       0   80,712     gatesim-ring-reset
 failover partition sign-off run 3     mcr_part sign-off  +49.6  0        +9.8  --       0   9,365      mcr_part-failover
 failover top laid out again, lead +20 mcr_top  sign-off  +2.3   0        +3.9  --       0   80,712     mcr_part-failover
+failover partition, refusal fix       mcr_part sign-off  +70.8  0        +7.0  --       0   9,407      failover-fixes
+failover top at base balance, lead 0  mcr_top  sign-off  +35.6  0        +8.4  --       0   80,778     failover-fixes
+top M8 and M9 every 10.8 um           mcr_top  sign-off  +19.0  0        +6.5  --       0   --         mcr_top-ir
+top n-wells counted in merged GDS     mcr_top  lvs       --     --       --    --       --  --         mcr_top-nwells
+failover partition, gated delay line  mcr_part final     +75.8  0        +7.0  --       0   9,428      failover-fixes
+flat timing, both modes and clocks    mcr_top  final     +31.6  0        +7.3  --       --  --         flat-timing
+flat timing, failover                 mcr_top  final     +38.8  0        +7.3  --       --  --         flat-timing
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
+
+Runs that judged no layout stage have records of their own: the failover
+bench and its mutants (``failover-bench``), the whole block's idle power
+(``idle-power``), the scan order and capture check (``scan-check``) and the
+hand-off read-back (``handoff``).
