@@ -61,14 +61,17 @@ so-signoff-top:
 so-signoff-top-failover:
 	@$(call signoff_step,signoff-top-failover,signoff run signoff/mcr_top.toml -D variant=failover -j 4 --record)
 
+# The own scripts run one at a time, since each bad case reads the run of
+# its good one and make's job slots would otherwise reach them from the
+# phase above
 so-own-base:
-	@$(call signoff_step,own-scripts,$(SIGNOFF_MAKE) own-signoff own-fails)
+	@$(call signoff_step,own-scripts,$(SIGNOFF_MAKE) -j 1 own-signoff own-fails)
 
 # The failover own scripts run on the finished layouts directly, since a
 # layout target here could write the failover GDS again between its
 # partition's run and its top's
 so-own-failover:
-	@$(call signoff_step,own-scripts-failover,$(REV2_PART_MAKE) TOP_BUILD=$(REV2_TOP_BUILD) \
+	@$(call signoff_step,own-scripts-failover,$(REV2_PART_MAKE) -j 1 TOP_BUILD=$(REV2_TOP_BUILD) \
 	  OWN_BUILD=$(REV2_OWN_BUILD) own-signoff)
 
 so-own-checks:
