@@ -28,19 +28,19 @@ mcr_part-failover,bench_full_start_ns,1643.65
 mcr_part-failover,bench_idle_end_ns,3863.94
 mcr_part-failover,bench_idle_start_ns,2920.94
 mcr_part-failover,bench_link_copies_per_kcycle,1000
-mcr_part-failover,cell_area_um2,5620.43
+mcr_part-failover,cell_area_um2,5604.32
 mcr_part-failover,core_area_um2,15569
 mcr_part-failover,die_area_um2,15929.3
 mcr_part-failover,excepted_endpoints,304
 mcr_part-failover,exceptions,12
-mcr_part-failover,hold_slack_ns,0.009788
+mcr_part-failover,hold_slack_ns,0.006459
 mcr_part-failover,max_delays_ns,10.943
 mcr_part-failover,period_ns,0.943
-mcr_part-failover,power_mw,48.83
-mcr_part-failover,setup_slack_ns,0.049621
-mcr_part-failover,synth_cells,31928
-mcr_part-failover,timed_endpoints,32424
-mcr_part-failover,wire_length_um,237852
+mcr_part-failover,power_mw,48.1172
+mcr_part-failover,setup_slack_ns,0.079125
+mcr_part-failover,synth_cells,31943
+mcr_part-failover,timed_endpoints,32438
+mcr_part-failover,wire_length_um,241242
 mcr_top,bench_cells_per_kcycle,1000
 mcr_top,bench_cycles,7004
 mcr_top,bench_first_copy_cycles,11
@@ -49,19 +49,19 @@ mcr_top,bench_full_start_ns,1643.65
 mcr_top,bench_idle_end_ns,3863.94
 mcr_top,bench_idle_start_ns,2920.94
 mcr_top,bench_link_copies_per_kcycle,1000
-mcr_top,cell_area_um2,3187.45
+mcr_top,cell_area_um2,3237.3
 mcr_top,core_area_um2,176770
 mcr_top,die_area_um2,177414
 mcr_top,excepted_endpoints,360
 mcr_top,exceptions,14
-mcr_top,hold_slack_ns,0.007052
+mcr_top,hold_slack_ns,0.00647
 mcr_top,max_delays_ns,5.943
 mcr_top,period_ns,0.943
-mcr_top,power_mw,208.161
-mcr_top,setup_slack_ns,0.020537
+mcr_top,power_mw,208.181
+mcr_top,setup_slack_ns,0.019043
 mcr_top,synth_cells,9020
 mcr_top,timed_endpoints,19672
-mcr_top,wire_length_um,457128
+mcr_top,wire_length_um,457388
 mcr_top-failover,bench_cells_per_kcycle,1000
 mcr_top-failover,bench_cycles,7004
 mcr_top-failover,bench_first_copy_cycles,11
