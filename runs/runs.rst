@@ -51,6 +51,9 @@ top n-wells counted in merged GDS     mcr_top  lvs       --     --       --    -
 failover partition, gated delay line  mcr_part final     +75.8  0        +7.0  --       0   9,428      failover-fixes
 flat timing, both modes and clocks    mcr_top  final     +31.6  0        +7.3  --       --  --         flat-timing
 flat timing, failover                 mcr_top  final     +38.8  0        +7.3  --       --  --         flat-timing
+release 1.0 partition                 mcr_part sign-off  +43.3  0        +9.0  --       0   --         release-1.0
+release 1.0 failover partition        mcr_part sign-off  +79.1  0        +6.5  --       0   --         release-1.0
+release 1.0 top                       mcr_top  sign-off  +19.0  0        +6.5  --       0   --         release-1.0
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
