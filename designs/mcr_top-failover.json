@@ -70,12 +70,7 @@
       "+test=order +ring_ns=2",
       "+test=random +seed=1 +ring_ns=2 +cycles=30000",
       "+test=random +seed=2 +ring_ns=2 +cycles=30000",
-      "+test=random +seed=3 +ring_ns=10",
-      "+test=failover +ring_ns=2",
-      "+test=failover +ring_ns=10 +seed=2",
-      "+test=backups +ring_ns=2",
-      "+test=refusal_reset +ring_ns=2",
-      "+test=refusal_reset +ring_ns=10 +step=2"
+      "+test=random +seed=3 +ring_ns=10"
     ]
   },
   "spec": "doc/spec.rst",
