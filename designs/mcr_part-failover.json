@@ -61,17 +61,14 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload +ring_ns=10",
-      "+test=hold +ring_ns=2",
-      "+test=thresholds +ring_ns=2",
-      "+test=table +ring_ns=2",
-      "+test=first +ring_ns=2",
-      "+test=resets +ring_ns=2",
-      "+test=crossing +ring_ns=2",
-      "+test=crossing +ring_ns=10 +step=6",
-      "+test=order +ring_ns=2",
+      "+test=hold,thresholds,table,first,resets,crossing,order +ring_ns=2",
       "+test=random +seed=1 +ring_ns=2 +cycles=30000",
       "+test=random +seed=2 +ring_ns=2 +cycles=30000",
-      "+test=random +seed=3 +ring_ns=10"
+      "+test=failover,backups,refusal_reset +ring_ns=2",
+      "+test=crossing +ring_ns=10 +step=6",
+      "+test=random +seed=3 +ring_ns=10",
+      "+test=failover +ring_ns=10 +seed=2",
+      "+test=refusal_reset +ring_ns=10 +step=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,6 @@
 diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
---- a/model/mcr_model.sv	2026-12-23 12:04:48.209003367 +0000
-+++ b/model/mcr_model.sv	2026-12-23 12:04:48.211712818 +0000
+--- a/model/mcr_model.sv	2026-12-23 21:21:56.066666621 +0000
++++ b/model/mcr_model.sv	2026-12-23 21:21:56.072355039 +0000
 @@ -30,7 +30,7 @@
    localparam logic [3:0] O_REDIRECTS = 4'h9;
  
@@ -358,9 +358,52 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
      function void check_drops(int link, int cls, int counted);
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv	2026-12-23 12:04:48.208273220 +0000
-+++ b/tb/mcr_tb.sv	2026-12-23 12:04:48.211489189 +0000
-@@ -540,17 +540,19 @@
+--- a/tb/mcr_tb.sv	2026-12-23 21:21:56.066420230 +0000
++++ b/tb/mcr_tb.sv	2026-12-23 21:22:26.007855953 +0000
+@@ -120,6 +120,12 @@
+     return below(100) < percent;
+   endfunction
+ 
++  // Every test of a run starts from its seed's sequence
++  function automatic void seed_random();
++    rnd_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
++    void'(rnd());
++  endfunction
++
+   // ----------------------------------------------------------------------
+   // Clocks
+   // ----------------------------------------------------------------------
+@@ -132,8 +138,7 @@
+     void'($value$plusargs("ring_ns=%f", ring_ns));
+     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+     void'($value$plusargs("period_ns=%f", clk_ns));
+-    rnd_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+-    void'(rnd());
++    seed_random();
+     clocks_on = 1;
+   end
+ 
+@@ -161,6 +166,8 @@
+ 
+   longint      cycle = 0;
+   longint      ring_cycle = 0;
++  string       current_test = "";
++  longint      test_start = 0;
+   bit          checking = 0;
+   bit          ring_checking = 0;
+ 
+@@ -310,8 +317,8 @@
+     bit          judged;
+ 
+     cycle++;
+-    if (cycle > watchdog_cycles) begin
+-      fail("watchdog: the run did not finish");
++    if (cycle - test_start > watchdog_cycles) begin
++      fail($sformatf("watchdog: test %s did not finish", current_test));
+       finish_run();
+     end
+     reset_settled = core_in_reset && (cycle - core_reset_fell > RESET_LAG);
+@@ -540,17 +547,19 @@
      logic done;
      logic error;
      bit table_half1 = write && hop == 0 && addr < 16'h2000 && addr[0];
@@ -384,7 +427,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1724,6 +1726,424 @@
+@@ -1724,6 +1733,424 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -809,25 +852,96 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1830,6 +2250,9 @@
+@@ -1817,10 +2244,8 @@
+     $finish;
+   endtask
+ 
+-  initial begin
+-    wait (clocks_on);
+-    power_up();
+-    case (test_name)
++  task automatic run_test(string name);
++    case (name)
+       "workload":   test_workload();
+       "hold":       test_hold();
+       "thresholds": test_thresholds();
+@@ -1830,8 +2255,57 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
+-      default:      fail($sformatf("no test named %s", test_name));
 +      "failover":   test_failover();
 +      "backups":    test_backups();
 +      "refusal_reset": test_refusal_reset();
-       default:      fail($sformatf("no test named %s", test_name));
++      default:      fail($sformatf("no test named %s", name));
      endcase
++  endtask
++
++  // Between two tests of one run: the stimulus settings of time zero,
++  // both resets as at power-up, and the seed's sequence again. The group
++  // table keeps its contents, as the model does.
++  task automatic restart();
++    all_ready(0);
++    traffic_off();
++    for (int f = 0; f < 2; f++) begin
++      feed_groups[f].delete();
++      feed_rate[f]   = 100;
++      feed_change[f] = 0;
++      for (int c = 0; c < CLASSES; c++)
++        feed_class_weight[f][c] = 1;
++    end
++    for (int n = 0; n < LINKS; n++)
++      ready_percent[n] = 50;
++    core_reset_assert();
++    ring_reset_assert();
++    seed_random();
++    repeat (core_reset_cycles()) @(posedge clk);
++    repeat (4) @(posedge ring_clk);
++    ring_reset_release();
++    core_reset_release();
++    ring_settle();
++    repeat (12) @(posedge clk);
++  endtask
++
++  // +test takes one test or a comma list, run in that order
++  initial begin
++    string tests[$];
++    int from = 0;
++    wait (clocks_on);
++    for (int i = 0; i <= test_name.len(); i++)
++      if (i == test_name.len() || test_name[i] == ",") begin
++        tests.push_back(test_name.substr(from, i - 1));
++        from = i + 1;
++      end
++    power_up();
++    foreach (tests[i]) begin
++      if (i > 0) restart();
++      current_test = tests[i];
++      test_start   = cycle;
++      $display("test %s from cycle %0d", current_test, cycle);
++      run_test(current_test);
++    end
      finish_run();
+   end
+ 
 diff -ruN a/tb/tests b/tb/tests
---- a/tb/tests	2026-12-23 12:04:48.208806698 +0000
-+++ b/tb/tests	2026-12-23 12:04:48.211397317 +0000
-@@ -10,3 +10,8 @@
+--- a/tb/tests	2026-12-23 21:21:56.066555203 +0000
++++ b/tb/tests	2026-12-23 21:25:12.919587048 +0000
+@@ -1,12 +1,9 @@
+ +test=workload +ring_ns=10
+-+test=hold +ring_ns=2
+-+test=thresholds +ring_ns=2
+-+test=table +ring_ns=2
+-+test=first +ring_ns=2
+-+test=resets +ring_ns=2
+-+test=crossing +ring_ns=2
+-+test=crossing +ring_ns=10 +step=6
+-+test=order +ring_ns=2
+++test=hold,thresholds,table,first,resets,crossing,order +ring_ns=2
  +test=random +seed=1 +ring_ns=2 +cycles=30000
  +test=random +seed=2 +ring_ns=2 +cycles=30000
+++test=failover,backups,refusal_reset +ring_ns=2
+++test=crossing +ring_ns=10 +step=6
  +test=random +seed=3 +ring_ns=10
-++test=failover +ring_ns=2
 ++test=failover +ring_ns=10 +seed=2
-++test=backups +ring_ns=2
-++test=refusal_reset +ring_ns=2
 ++test=refusal_reset +ring_ns=10 +step=2

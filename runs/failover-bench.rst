@@ -110,3 +110,44 @@ jobs. The whole landing check was not run with the new step, because its
 other steps take more jobs than were free. The failover top's bench with the
 new runs (``--only design,bench`` in ``build/h1/top-fo``) passed 16 of 16
 runs. The base bench is unchanged, so its runs were not repeated.
+
+5 Own bench within twelve runs
+==============================
+
+The failover designs listed the seventeen runs of the patched bench as their
+own bench, which the design check refuses (at most twelve runs). With the five
+failover runs as an extra bench, the release run counts only the twelve base
+runs for mutants and read 24 of 30 caught (80%, bar 85%).
+
+The patched bench now takes a comma list in ``+test`` and runs the tests in
+order in one simulation. Before each test after the first it stops traffic,
+restores its stimulus settings of time zero, applies both resets as at
+power-up and seeds its random sequence again. Tests that share ring clock,
+seed and step share a run, which gives the nine runs of the bench's
+documentation (``tb/README.rst``). Both failover designs list them as their
+own bench, and the variant files hold no extra bench.
+
+The narrowed run ``--only design,bench,coverage,mutants`` of the failover
+partition in ``build/check-bench12`` gave the lines below::
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        13 of 13 items passed, 583 s
+   PASS  coverage     3 of 3 items passed, 589 s
+   PASS  mutants      2 of 2 items passed, 844 s
+
+The figures before and after are given in the table below.
+
+=============================== ====================== ======================
+Figure                          Extra bench            Own bench of nine runs
+=============================== ====================== ======================
+runs of the design's own bench  12                     9 (at most 12)
+mutants, own bench alone        24 of 30 (80%)         28 of 30 (93.3%)
+mutants, control logic          not reported           19 of 20 (95%)
+lines and branches covered      not run                99.7% and 98.3%
+simulation time of all runs     not run                19.4 s (under 40 s)
+=============================== ====================== ======================
+
+The survivors are mutants 9, 14 and 91, which change no port and no ring
+register. The failover top's run ``--only design,bench`` in
+``build/check-bench12-top`` passed design (9 runs) and all nine bench runs in
+17.0 s of simulation. Gate-level runs of the new list were not made.
