@@ -1,6 +1,6 @@
 diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
---- a/model/mcr_model.sv	2026-12-23 21:21:56.066666621 +0000
-+++ b/model/mcr_model.sv	2026-12-23 21:21:56.072355039 +0000
+--- a/model/mcr_model.sv	2026-12-23 21:57:51.681324966 +0000
++++ b/model/mcr_model.sv	2026-12-23 21:57:51.684430459 +0000
 @@ -30,7 +30,7 @@
    localparam logic [3:0] O_REDIRECTS = 4'h9;
  
@@ -358,8 +358,8 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
      function void check_drops(int link, int cls, int counted);
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv	2026-12-23 21:21:56.066420230 +0000
-+++ b/tb/mcr_tb.sv	2026-12-23 21:22:26.007855953 +0000
+--- a/tb/mcr_tb.sv	2026-12-23 21:57:51.681082873 +0000
++++ b/tb/mcr_tb.sv	2026-12-23 21:57:51.684190971 +0000
 @@ -120,6 +120,12 @@
      return below(100) < percent;
    endfunction
@@ -427,7 +427,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1724,6 +1733,424 @@
+@@ -1724,6 +1733,491 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -730,8 +730,19 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +    drain();
 +  endtask
 +
++  // Two class-2 copies and one class-3 copy for each link but link 0
++  task automatic lossy_to_backup_zero();
++    for (int n = 1; n < PART_LINKS; n++) begin
++      send(0, 120 + n, 2);
++      send(1, 120 + n, 2);
++      send(n % 2, 120 + n, 3);
++    end
++    send_wait();
++  endtask
++
 +  task automatic test_backups();
 +    logic [31:0] value;
++    longint sent_before[PARTS];
 +    int mask_pair[2] = '{1, 14};
 +    int backed_pair[2] = '{4, 11};
 +
@@ -805,6 +816,62 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +    send_wait();
 +    drain();
 +    for (int n = 0; n < LINKS; n += 3) check_link_counters(n);
++
++    // Link 0 backs every other link of its partition, so its own class-2
++    // and class-3 full bits decide the fate of each redirected copy
++    for (int n = 1; n < PART_LINKS; n++)
++      program_group(120 + n, links_of(n, n + 16, n + 32, n + 48));
++    program_group(120, links_of(0, 16, 32, 48));
++    for (int n = 0; n < LINKS; n++)
++      if (n % PART_LINKS != 0) link_write(n, O_FAILOVER, down_to(0));
++    for (int n = 1; n < PART_LINKS; n++) link_check(n, O_FAILOVER);
++
++    // Backup free: every lossy copy leaves it
++    for (int p = 0; p < PARTS; p++) sent_before[p] = link_sent[p * PART_LINKS];
++    lossy_to_backup_zero();
++    drain();
++    for (int p = 0; p < PARTS; p++)
++      if (link_sent[p * PART_LINKS] != sent_before[p] + 3 * (PART_LINKS - 1))
++        fail($sformatf("link %0d: %0d of %0d redirected lossy copies sent", p * PART_LINKS,
++                       link_sent[p * PART_LINKS] - sent_before[p], 3 * (PART_LINKS - 1)));
++    for (int n = 0; n < LINKS; n++) check_redirects(n);
++
++    // Backup stalled with both lossy regions full: every redirected copy
++    // is dropped and counted at the down link
++    for (int p = 0; p < PARTS; p++) begin
++      link_write(p * PART_LINKS, O_THRESH, 32'h0101_0a0a);
++      ready_mode[p * PART_LINKS] = 1;
++    end
++    for (int i = 0; i < 24; i++) send(i % 2, 120, 2 + i % 2);
++    send_wait();
++    wait_cycles(60);
++    for (int n = 0; n < LINKS; n++)
++      if (n % PART_LINKS != 0) begin
++        link_write(n, O_DROP2, 32'h0);
++        link_write(n, O_DROP3, 32'h0);
++      end
++    lossy_to_backup_zero();
++    wait_cycles(60);
++    for (int p = 0; p < PARTS; p++) check_occupancy_settled(p * PART_LINKS, 4'b1100);
++    for (int n = 0; n < LINKS; n++)
++      if (n % PART_LINKS != 0) begin
++        link_read(n, O_DROP2, value);
++        if (value != 2) fail($sformatf("link %0d: DROP2 %0d after 2 copies to its full backup", n, value));
++        link_read(n, O_DROP3, value);
++        if (value != 1) fail($sformatf("link %0d: DROP3 %0d after 1 copy to its full backup", n, value));
++      end
++    for (int p = 0; p < PARTS; p++) begin
++      ready_mode[p * PART_LINKS] = 0;
++      link_write(p * PART_LINKS, O_THRESH, 32'h0a0a_0a0a);
++    end
++    drain();
++
++    // Every offset of every link, with both drop counters nonzero
++    for (int n = 0; n < LINKS; n++) begin
++      check_link_counters(n);
++      check_redirects(n);
++      for (int o = 0; o < 16; o++) link_check(n, 4'(o));
++    end
 +    check_top_counters();
 +  endtask
 +
@@ -852,7 +919,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1817,10 +2244,8 @@
+@@ -1817,10 +2311,8 @@
      $finish;
    endtask
  
@@ -865,7 +932,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
        "workload":   test_workload();
        "hold":       test_hold();
        "thresholds": test_thresholds();
-@@ -1830,8 +2255,57 @@
+@@ -1830,8 +2322,57 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
@@ -925,8 +992,8 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    end
  
 diff -ruN a/tb/tests b/tb/tests
---- a/tb/tests	2026-12-23 21:21:56.066555203 +0000
-+++ b/tb/tests	2026-12-23 21:25:12.919587048 +0000
+--- a/tb/tests	2026-12-23 21:57:51.681222555 +0000
++++ b/tb/tests	2026-12-23 21:57:51.684331845 +0000
 @@ -1,12 +1,9 @@
  +test=workload +ring_ns=10
 -+test=hold +ring_ns=2
