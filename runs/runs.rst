@@ -54,9 +54,13 @@ flat timing, failover                 mcr_top  final     +38.8  0        +7.3  -
 release 1.0 partition                 mcr_part sign-off  +43.3  0        +9.0  --       0   --         release-1.0
 release 1.0 failover partition        mcr_part sign-off  +79.1  0        +6.5  --       0   --         release-1.0
 release 1.0 top                       mcr_top  sign-off  +19.0  0        +6.5  --       0   --         release-1.0
+release 1.0 failover top              mcr_top  sign-off  +54.9  0        +8.3  --       0   --         release-1.0
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
 bench and its mutants (``failover-bench``), the whole block's idle power
 (``idle-power``), the scan order and capture check (``scan-check``) and the
 hand-off read-back (``handoff``).
+
+The release runs of every level, which judged no layout stage either, are
+recorded in ``release-1.0``.
