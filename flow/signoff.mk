@@ -17,11 +17,12 @@ signoff_step = if ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; then echo "PASS $(1)
 
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
-.PHONY: signoff $(addprefix signoff-phase,1 2 3 4 5 6 7 8)
+.PHONY: signoff $(addprefix signoff-phase,$(SIGNOFF_PHASES))
 
+# Each phase runs its steps side by side, with one job slot a step
 signoff:
 	@rm -rf $(SIGNOFF_LOG) $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
-	@for phase in 1 2 3 4 5 6 7 8; do $(SIGNOFF_MAKE) -j 2 signoff-phase$$phase; done
+	@$(foreach phase,$(SIGNOFF_PHASES),$(SIGNOFF_MAKE) -j $(words $(SIGNOFF_PHASE_$(phase))) signoff-phase$(phase);)
 	@cat $(SIGNOFF_LOG)
 	@echo "$$(grep -c '^PASS' $(SIGNOFF_LOG)) passed, $$(grep -c '^FAIL' $(SIGNOFF_LOG)) failed"
 	@! grep -q '^FAIL' $(SIGNOFF_LOG)
@@ -30,9 +31,16 @@ signoff:
 # Steps
 # ----------------------------------------------------------------------
 
-.PHONY: so-layout-part so-layout-top so-layout-part-failover so-layout-top-failover so-bench-failover
+.PHONY: so-floorplan-part so-layout-part so-layout-top so-layout-part-failover so-layout-top-failover
+.PHONY: so-bench-failover so-handoff
 .PHONY: so-signoff-part so-signoff-part-failover so-signoff-top so-signoff-top-failover
 .PHONY: so-own-base so-own-failover so-own-checks so-top-checks so-top-checks-failover
+
+# The failover partition's layout reads the base floorplan, so that comes
+# first
+so-floorplan-part:
+	@$(call signoff_step,floorplan-part,$(SIGNOFF_MAKE) floorplan-part \
+	  $(BUILD)/mcr_part/1_floorplan.def $(BUILD)/mcr_part/1_floorplan_fixed.def)
 
 so-layout-part:
 	@$(call signoff_step,layout-part,$(SIGNOFF_MAKE) finish-part abstract-part)
@@ -44,7 +52,7 @@ so-layout-part-failover:
 	@$(call signoff_step,layout-part-failover,$(SIGNOFF_MAKE) rev2-part)
 
 so-layout-top-failover:
-	@$(call signoff_step,layout-top-failover,$(SIGNOFF_MAKE) rev2-final-top)
+	@$(call signoff_step,layout-top-failover,$(SIGNOFF_MAKE) rev2-final-top rev2-abstract-top)
 
 so-bench-failover:
 	@$(call signoff_step,bench-failover,$(SIGNOFF_MAKE) rev2-bench)
@@ -74,6 +82,12 @@ so-own-failover:
 	@$(call signoff_step,own-scripts-failover,$(REV2_PART_MAKE) -j 1 TOP_BUILD=$(REV2_TOP_BUILD) \
 	  OWN_BUILD=$(REV2_OWN_BUILD) own-signoff)
 
+# The hand-off views and their read-back, on the finished layouts
+# directly, as the failover own scripts run
+so-handoff:
+	@$(call signoff_step,handoff,$(SIGNOFF_MAKE) handoff-views handoff-check)
+	@$(call signoff_step,handoff-fails,$(SIGNOFF_MAKE) handoff-check-fails)
+
 so-own-checks:
 	@$(call signoff_step,own-checks,$(SIGNOFF_MAKE) -f tests/checks.mk checks checks-fail)
 
@@ -94,18 +108,24 @@ so-top-checks-failover:
 	  WELLS_REPORT=$(REV2_TOP_RUN)/report.json count-wells)
 
 # ----------------------------------------------------------------------
-# Phases, two steps side by side
+# Phases
 # ----------------------------------------------------------------------
 
-# The failover bench runs first, because every failover layout step
-# patches its RTL copy again and would pull the files from under it. No
-# layout step runs once the first sign-off run has started, because each
-# top's run needs its partition's run on the same GDS.
-signoff-phase1: so-layout-part so-bench-failover
-signoff-phase2: so-layout-top so-layout-part-failover
-signoff-phase3: so-layout-top-failover so-own-checks
-signoff-phase4: so-signoff-part
-signoff-phase5: so-signoff-part-failover so-own-base
-signoff-phase6: so-signoff-top so-own-failover
-signoff-phase7: so-signoff-top-failover so-top-checks
-signoff-phase8: so-top-checks-failover
+# Every failover step patches its RTL copy again, which would pull the
+# files from under a failover bench or sign-off run, so no two of them
+# share a phase. The failover bench therefore runs first, and the failover
+# layouts end before the failover partition's sign-off run. A top's run
+# reads its partition's run, so the partitions' runs come first, and only
+# one whole sign-off run is made at a time. The hand-off read-back goes
+# beside the partition's run rather than a top's, for memory.
+SIGNOFF_PHASES := 1 2 3 4 5 6 7
+
+SIGNOFF_PHASE_1 := so-floorplan-part so-bench-failover so-own-checks
+SIGNOFF_PHASE_2 := so-layout-part so-layout-part-failover
+SIGNOFF_PHASE_3 := so-layout-top so-layout-top-failover so-signoff-part
+SIGNOFF_PHASE_4 := so-signoff-part-failover so-own-base so-handoff
+SIGNOFF_PHASE_5 := so-signoff-top so-own-failover
+SIGNOFF_PHASE_6 := so-signoff-top-failover so-top-checks
+SIGNOFF_PHASE_7 := so-top-checks-failover
+
+$(foreach phase,$(SIGNOFF_PHASES),$(eval signoff-phase$(phase): $(SIGNOFF_PHASE_$(phase))))
