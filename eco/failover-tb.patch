@@ -1,6 +1,6 @@
 diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
---- a/model/mcr_model.sv	2026-12-23 21:57:51.681324966 +0000
-+++ b/model/mcr_model.sv	2026-12-23 21:57:51.684430459 +0000
+--- a/model/mcr_model.sv	2026-12-23 23:21:13.833827743 +0000
++++ b/model/mcr_model.sv	2026-12-23 23:21:13.840271856 +0000
 @@ -30,7 +30,7 @@
    localparam logic [3:0] O_REDIRECTS = 4'h9;
  
@@ -358,8 +358,8 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
      function void check_drops(int link, int cls, int counted);
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv	2026-12-23 21:57:51.681082873 +0000
-+++ b/tb/mcr_tb.sv	2026-12-23 21:57:51.684190971 +0000
+--- a/tb/mcr_tb.sv	2026-12-23 23:21:13.833506430 +0000
++++ b/tb/mcr_tb.sv	2026-12-23 23:21:14.007442924 +0000
 @@ -120,6 +120,12 @@
      return below(100) < percent;
    endfunction
@@ -427,7 +427,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1724,6 +1733,491 @@
+@@ -1724,6 +1733,515 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -872,6 +872,30 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +      check_redirects(n);
 +      for (int o = 0; o < 16; o++) link_check(n, 4'(o));
 +    end
++
++    // A write to any other offset leaves both drop counters, and a write
++    // to a counter clears that counter alone. The model holds no exact
++    // drop count, so the known counts (2 and 1) are read back directly.
++    // Every offset that differs from DROP2 or DROP3 in one bit is written,
++    // all but the FAILOVER and REDIRECTS offsets.
++    for (int n = 0; n < LINKS; n++)
++      if (n % PART_LINKS != 0) begin
++        for (int o = 0; o < 16; o++)
++          if (!(4'(o) inside {O_DROP2, O_DROP3, O_FAILOVER, O_REDIRECTS}))
++            link_write(n, 4'(o), 4'(o) == O_THRESH ? 32'h0a0a_0a0a : 32'h0);
++        link_read(n, O_DROP2, value);
++        if (value != 2) fail($sformatf("link %0d: DROP2 %0d after writes to the other offsets, 2 before", n, value));
++        link_read(n, O_DROP3, value);
++        if (value != 1) fail($sformatf("link %0d: DROP3 %0d after writes to the other offsets, 1 before", n, value));
++        link_write(n, O_DROP2, 32'h0);
++        link_read(n, O_DROP2, value);
++        if (value != 0) fail($sformatf("link %0d: DROP2 %0d after its clear", n, value));
++        link_read(n, O_DROP3, value);
++        if (value != 1) fail($sformatf("link %0d: DROP3 %0d after DROP2's clear, 1 before", n, value));
++        link_write(n, O_DROP3, 32'h0);
++        link_read(n, O_DROP3, value);
++        if (value != 0) fail($sformatf("link %0d: DROP3 %0d after its clear", n, value));
++      end
 +    check_top_counters();
 +  endtask
 +
@@ -919,7 +943,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1817,10 +2311,8 @@
+@@ -1817,10 +2335,8 @@
      $finish;
    endtask
  
@@ -932,7 +956,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
        "workload":   test_workload();
        "hold":       test_hold();
        "thresholds": test_thresholds();
-@@ -1830,8 +2322,57 @@
+@@ -1830,8 +2346,57 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
@@ -992,8 +1016,8 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    end
  
 diff -ruN a/tb/tests b/tb/tests
---- a/tb/tests	2026-12-23 21:57:51.681222555 +0000
-+++ b/tb/tests	2026-12-23 21:57:51.684331845 +0000
+--- a/tb/tests	2026-12-23 23:21:13.833712396 +0000
++++ b/tb/tests	2026-12-23 23:21:13.841801064 +0000
 @@ -1,12 +1,9 @@
  +test=workload +ring_ns=10
 -+test=hold +ring_ns=2
