@@ -359,7 +359,7 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 --- a/tb/mcr_tb.sv	2026-12-23 23:21:13.833506430 +0000
-+++ b/tb/mcr_tb.sv	2026-12-23 23:21:14.007442924 +0000
++++ b/tb/mcr_tb.sv	2026-12-24 00:04:20.922963454 +0000
 @@ -120,6 +120,12 @@
      return below(100) < percent;
    endfunction
@@ -427,7 +427,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1724,6 +1733,515 @@
+@@ -1724,6 +1733,554 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -742,6 +742,8 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +
 +  task automatic test_backups();
 +    logic [31:0] value;
++    logic [31:0] count2;
++    logic [31:0] count3;
 +    longint sent_before[PARTS];
 +    int mask_pair[2] = '{1, 14};
 +    int backed_pair[2] = '{4, 11};
@@ -896,6 +898,43 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +        link_read(n, O_DROP3, value);
 +        if (value != 0) fail($sformatf("link %0d: DROP3 %0d after its clear", n, value));
 +      end
++
++    // Both drop counters of every link to 255, then every offset read:
++    // the read word is multiplexed in slices of a few bits, so a select
++    // that moves to another offset shows only in the bits that are set.
++    // Each of the low eight bits of both counters is seen at 1 here and
++    // at 0 after the clears above; the high eight are seen at 0 only.
++    // The links take equal traffic, so link 1's counts after a first
++    // burst give the number of cells still to send.
++    program_group(200, '1);
++    for (int n = 0; n < LINKS; n++) begin
++      link_write(n, O_FAILOVER, 32'h0);
++      link_write(n, O_THRESH, 32'h0101_0a0a);
++      link_write(n, O_DROP2, 32'h0);
++      link_write(n, O_DROP3, 32'h0);
++      ready_mode[n] = 1;
++    end
++    for (int i = 0; i < 400; i++) send(i % 2, 200, 2 + (i / 2) % 2);
++    send_wait();
++    wait_cycles(60);
++    link_read(1, O_DROP2, count2);
++    link_read(1, O_DROP3, count3);
++    if (count2 > 255 || count3 > 255)
++      fail($sformatf("link 1: DROP2 %0d and DROP3 %0d after 200 cells of each class", count2, count3));
++    for (int i = 0; i < 255 - int'(count2); i++) send(i % 2, 200, 2);
++    for (int i = 0; i < 255 - int'(count3); i++) send(i % 2, 200, 3);
++    send_wait();
++    wait_cycles(60);
++    for (int n = 0; n < LINKS; n++) begin
++      link_read(n, O_DROP2, value);
++      if (value != 255) fail($sformatf("link %0d: DROP2 %0d, link 1 read 255", n, value));
++      link_read(n, O_DROP3, value);
++      if (value != 255) fail($sformatf("link %0d: DROP3 %0d, link 1 read 255", n, value));
++      for (int o = 0; o < 16; o++) link_check(n, 4'(o));
++    end
++    for (int n = 0; n < LINKS; n++) link_write(n, O_THRESH, 32'h0a0a_0a0a);
++    drain();
++    for (int n = 0; n < LINKS; n++) check_link_counters(n);
 +    check_top_counters();
 +  endtask
 +
@@ -943,7 +982,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1817,10 +2335,8 @@
+@@ -1817,10 +2374,8 @@
      $finish;
    endtask
  
@@ -956,7 +995,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
        "workload":   test_workload();
        "hold":       test_hold();
        "thresholds": test_thresholds();
-@@ -1830,8 +2346,57 @@
+@@ -1830,8 +2385,57 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
