@@ -154,3 +154,46 @@ register. The failover top's run ``--only design,bench`` in
 ran the nine runs on its netlist too (gatesim, 18 of 18 items), and ended
 SIGNOFF PASS (``release-1.0``, section 4). No gate-level run of the new list
 was made at the top.
+
+6 Drop counter read slices
+==========================
+
+On commit ee39b0d, one mutant of the failover top's draw survived the read
+of every offset of every link. The command's mutants check described it as
+below (run ``--only design,bench,mutants`` on commit 29b86ee, in
+``build/so-top-failover-mut``)::
+
+   note: survivor 30 (all): .../mcr_link_regs.sv:122: bit 1 of a constant
+   inverted in 'OFFSET_DROP2: reg_rdata[15:0] = drop2_count;', in the logic
+   of u_part3.g_link[4].u_slice.u_regs.reg_rdata (Yosys's $eq, pin B, bit 1
+   of 2)
+
+The mutated netlist in that folder shows that the constant belongs to the
+select of DROP2's bits 7 to 5 alone, since synthesis builds the read word's
+multiplexer in slices. Inverting its bit 1 moves that slice's select from
+offset 2 to offset 0. The bench read DROP2 at 2 and 1 only, where bits 7 to
+5 are 0, and the model holds no exact drop count, so the reads of every
+offset could not see the moved slice.
+
+Commit 29b86ee first added writes to every offset near DROP2 and DROP3 and
+each counter's clear, read back directly. A hand-made mutant with DROP2's
+clear decoded at offset 0 in that one slice failed the new bench
+(``link 52: DROP2 0 after writes to the other offsets, 2 before``) and passed
+the old one, but survivor 30 still survived. Commit cb48c28 then counts both
+drop counters of every link to 255, with every link stalled, and checks every
+offset of every link again (``tb/README.rst``, section 2). The figures of the
+two narrowed runs of the failover top are given in the table below.
+
+============================== ===================== =====================
+Figure                         29b86ee               cb48c28
+============================== ===================== =====================
+design, bench                  pass, pass            pass, pass
+mutants, all                   29 of 30 (96.7%)      30 of 30 (100%)
+mutants, control logic         19 of 20 (95%)        19 of 20 (95%)
+simulation time of all runs    16.3 s                20.8 s
+============================== ===================== =====================
+
+The second run is in ``build/so-top-failover-mut2``. The control draw's
+survivor in both is mutant 90, a held register's load condition stuck at 1
+(``tb/README.rst``, section 3). The high eight bits of both counters are seen
+at 0 only.
