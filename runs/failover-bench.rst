@@ -152,7 +152,7 @@ register. The failover top's run ``--only design,bench`` in
 ``build/check-bench12-top`` passed design (9 runs) and all nine bench runs in
 17.0 s of simulation. The failover partition's release run on commit ee39b0d
 ran the nine runs on its netlist too (gatesim, 18 of 18 items), and ended
-SIGNOFF PASS (``release-1.0``, section 4). No gate-level run of the new list
+SIGNOFF PASS (``release-1.0``, section 5). No gate-level run of the new list
 was made at the top.
 
 6 Drop counter read slices

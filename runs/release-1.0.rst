@@ -10,33 +10,43 @@ Release 1.0 closing run and release runs
 1 Run
 =====
 
-The closing run started from a clean clone of commit cd29273 at 14:50 UTC,
-with ``build`` linked to an empty folder, and ran ``make signoff``. Every
-level of both revisions was rebuilt from its RTL to GDS, and each sign-off
-run was made whole, one at a time, with ``--record``. Every sign-off run
-below was made by the command's version 1.6d.
+The closing run started from a clean clone of commit cb48c28 at 00:28 UTC,
+with ``build`` linked to an empty folder on a newly built machine, and ran
+``make signoff``. Every level of both revisions was rebuilt from its RTL to
+GDS, each sign-off run was made whole with ``--record``, the own scripts
+were run, and the hand-off views of both revisions were built and read back
+(``make signoff`` now runs the steps of ``make handoff`` on the finished
+layouts). Every sign-off run below was made by the command's version 1.6d.
+The steps ran in the phases below, each step of a phase beside the others.
 
-The base own scripts failed in the run for a reason of the build, not of the
-design. The phase that ran them passed make's job slots on, so the idle power
-check's bad case ran ahead of its good run and found no dump to read. Commit
-37d926c runs the own scripts one at a time. The clone was brought to that
-commit between phases (it changes only ``flow/signoff.mk`` and documents),
-and the base own scripts were run again on the same layouts, where all of
-them passed. The failover own scripts and every later phase ran on 37d926c.
+===== ============================================== ===============
+Phase Steps                                          Ended (UTC)
+===== ============================================== ===============
+1     base floorplan, failover bench, simulation     00:59
+      checks
+2     both partitions' layouts                       01:00
+3     both tops' layouts, base partition's sign-off  01:11
+4     failover partition's sign-off, base own        01:31
+      scripts, hand-off views and read-back
+5     base top's sign-off, failover own scripts      02:33
+6     failover top's sign-off, base top's own drop,  03:47
+      well and channel checks
+7     failover top's own drop and well checks        04:04
+===== ============================================== ===============
 
-The session that ran it ended while the failover top's whole run was in its
-drc check. In the next session that run was made again from its start on the
-same layouts (78 minutes), followed by the last phase (the failover top's
-own drop and well checks), the hand-off views (``make handoff-views``, with
-the failover top's ``abstract-top`` run first, since only its LEF and
-Liberty were missing) and their read-back (``make handoff-check``, and
-``make handoff-check-fails``, which failed as it must).
+The run ended at 04:05 with 20 steps passed and none failed. The layouts
+took minutes; the sign-off runs and the failover bench's compilation took
+the rest. The tops' runs took 62 minutes (base) and 74 minutes (failover),
+most of it in their drc checks.
 
-Since cd29273, no file that a layout stage reads has changed: the later
-commits change ``flow/signoff.mk`` (the order of the closing run's steps),
-the failover bench, its bench lists and sign-off variants (section 4), the
-pending list and documents. The layouts of the closing run are therefore
-those of the release commit.
+An earlier clean run on commit e9ea516 was stopped after its base top's
+sign-off run, since commit cb48c28 changed the failover bench. That base
+top's run (SIGNOFF OPEN on ir and lvs, with the same figures as below) was
+still in its drc check during the first 16 minutes of the closing run's
+base partition run, so two whole runs overlapped once; memory in use read
+12 GB when it was looked at in that time. The landing checks
+(``bash .ci/run``, from a clean clone of commit ff4a01e with an empty HOME)
+ran beside the base top's sign-off run and passed, 10 steps in 718 s.
 
 2 Verdicts
 ==========
@@ -51,30 +61,36 @@ mcr_part                      SIGNOFF PASS, 29 checks
 mcr_part-failover             SIGNOFF PASS, 29 checks
 mcr_top                       SIGNOFF OPEN, 27 checks pass, open: ir, lvs
 mcr_top-failover              SIGNOFF OPEN, 27 checks pass, open: ir, lvs
-own scripts, base             pass (run again on 37d926c, see above)
+own scripts, base             pass
 own scripts, failover         pass
 own simulation checks         pass
-channels                      pass
+failover bench                pass, nine runs
+channels                      pass, 10.044 um against 12 um
 own top drop, both tops       pass (pin-strap feed and bump plan)
 own well count, both tops     pass, every n-well tapped
-hand-off views and read-back  pass, 132 items, 0 failed
+hand-off views and read-back  pass, 132 items, 0 failed; the bad case
+                              (one pin renamed) failed as it must
 ============================= ============================================
 
 The tops' two open items stand in ``signoff/pending`` as faults of the
-command. Its ir check read 3.97% on VDD and 4.48% on VSS at the base top,
-and 4.00% and 4.52% at the failover top, against 2.0%, with the worst node
-at the point where it feeds a partition's current (``u_part1 (448.146,
-264.687)``). Its lvs check reported 1,964 n-wells without a tap at the base
-top and 2,032 at the failover top, every place listed on u_part1's centre
-line, while the own count found every one of each merged GDS's 4,394
-n-wells tapped. Both items were tried again with the failover top's run in
-the second session, and read as before.
+command, and were tried again in this run. Its ir check read 3.97% on VDD
+and 4.48% on VSS at the base top, and 4.00% and 4.52% at the failover top,
+against 2.0%, with the worst node at the point where it feeds a
+partition's current (``u_part1 (448.146, 264.687)`` on VDD). Its lvs check
+reported 1,964 n-wells without a tap at the base top and 2,032 at the
+failover top, every place listed on u_part1's centre line, while the own
+count found every one of each merged GDS's 4,394 n-wells tapped.
 
 3 Figures
 =========
 
 The main figures of both revisions are given in the table below, in ps
-unless a unit is named.
+unless a unit is named. Every figure equals that of the previous closing
+run (section 5), whose layouts were built on commit cd29273 from the same
+layout inputs, but for the failover top's mutants, which that run read as
+28 of 30 with the failover runs as an extra bench. The sign-off runs'
+``--record`` wrote ``runs/signoff.csv`` again with the content it already
+had.
 
 ================================== =============== ===============
 Figure                             Base            Failover
@@ -85,7 +101,7 @@ partition drop VDD / VSS           0.39% / 0.35%   0.48% / 0.55%
 partition mutants, all / control   28/30, 18/20    28/30, 19/20
 top setup at SS                    +19.0           +54.9
 top hold                           +6.5            +8.3
-top mutants, all / control         30/30, 19/20    28/30, 19/20
+top mutants, all / control         30/30, 19/20    30/30, 19/20
 top drop (own, pin straps)         0.735% / 0.982% 1.131% / 1.115%
 top drop (own, bumps at 43.2 um)   0.802% / 1.075% 1.273% / 1.210%
 top and partition drop, worst sum  1.428%          1.762%
@@ -99,15 +115,7 @@ scan chains, order and capture     41 of 41        41 of 41
 ================================== =============== ===============
 
 The flat figures come from the own flat timing, whose timer reads setup
-about 8 ps below OpenSTA's. The failover revision's idle power fell from
-16.49% to 14.12% at SS with its flag delay line gated. The failover top's
-own drop is higher than the base's on the same grid (the M7, M8 and M9
-straps of both DEFs are equal in number), with its worst nodes at clock
-buffers of its own tree near u_part0's south edge; both are within 2.0%.
-
-The failover top's setup came from +2.3 ps (laid out with its registers
-clocked 20 ps later for copy_ready) to +35.6 ps at the base's balance, and
-reads +54.9 ps in this run; hold from +3.9 ps to +8.4 ps and +8.3 ps.
+about 8 ps below OpenSTA's.
 
 The hand-off read-back compared every port's slack with the timing model
 against flat timing of the level's own netlist and SPEF at each corner. The
@@ -129,10 +137,56 @@ the base revision, and 510.7, 355.3 and 266.2 ps in the failover revision.
 4 Release runs
 ==============
 
-Each level and revision was run with ``signoff run --release``, one whole
-run at a time, on the closing run's layouts, with ``--out`` under
+After the closing run, ``signoff run --release`` was run on its layouts in
+the same clone, one whole run at a time, with ``--out`` under
 ``build/signoff-release`` so that the recorded runs stayed in place. The
-verdicts are given in the table below.
+failover revision's levels went first, since neither had a release run on
+the current failover bench. The verdicts are given
+in the table below.
+
+================== ========== =========================================
+Level              Commit     Verdict
+================== ========== =========================================
+mcr_part-failover  cb48c28    SIGNOFF PASS, 30 checks (04:05 to 04:28)
+mcr_top-failover   cb48c28    started at 04:28; its verdict is not in
+                              this commit
+mcr_part           37d926c    SIGNOFF PASS, 30 checks (section 5)
+mcr_top            37d926c    SIGNOFF FAIL, 28 passed, failed: ir, lvs
+                              (section 5)
+================== ========== =========================================
+
+The failover partition's release run read 28 of 30 mutants (93.3%) and 19
+of 20 in control logic (95%), setup +79.1 ps and hold +6.5 ps, with the
+lines below.
+
+.. code-block:: text
+
+   PASS  gatesim      18 of 18 items passed, 1230 s
+   PASS  mutants      2 of 2 items passed, 1342 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mcr_part-failover: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base levels' release runs were not made again in this session. Their
+runs on commit 37d926c judged the same base RTL, bench, constraints and
+layout scripts (no file of these changed between 37d926c and cb48c28), on
+layouts whose sign-off figures equal this run's. A release run fails every
+open item, so neither top can pass it while the command's two faults stand.
+
+5 Earlier runs
+==============
+
+The previous closing run started from a clean clone of commit cd29273 on
+the machine that was replaced since. Its base own scripts failed for a
+reason of the build (make's job slots let the idle power check's bad case
+run ahead of its good run); commit 37d926c runs the own scripts one at a
+time, and they passed on the same layouts. The session that ran it ended
+in the failover top's drc check, and that run was made again from its start
+in the next session. Its figures are those of section 3, but for the
+failover top's mutants (28 of 30), read with the failover runs as an extra
+bench.
+
+Release runs were made on those layouts, one whole run at a time, with the
+verdicts below.
 
 ================== ========== =========================================
 Level              Commit     Verdict
@@ -146,74 +200,10 @@ mcr_top-failover   d2f7a6b    SIGNOFF FAIL, 27 passed, failed: ir, lvs,
 mcr_part-failover  ee39b0d    SIGNOFF PASS, 30 checks
 ================== ========== =========================================
 
-The base top fails only on the two items that the pending list holds as
-faults of the command, since a release run fails an open item. The failover
-top fails on the same two, and on levels, which reads its partition's
-release run in the same folder, then the failing run of commit adf7334.
-
-.. code-block:: text
-
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail mcr_part: .../signoff-release/mcr_part-failover/report.json says FAIL
-   SIGNOFF FAIL mcr_top-failover (not signed off): 27 passed; failed: ir, lvs, levels
-
-The failover partition's first release run missed the mutant bar. Its
-lines are given below. The log and report of that run were overwritten by
-the second run, which used the same folder, so these lines are all that
-remains of it.
-
-.. code-block:: text
-
-   FAIL  mutants      1 of 2 items passed, 1125 s
-           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
-   SIGNOFF FAIL mcr_part-failover (not signed off): 29 passed; failed: mutants
-
-The closing run's whole run had read 28 of 30 with the failover bench's five
-runs, which stood as an ``[[extra_bench]]``, and had noted 80.0% by the
-design's own bench alone, which is what binds at a release. The four
-mutants that only the five runs catch survived there: the refusal condition
-stuck at 1, bit 1 of the backup register and of the remap table stuck at 0,
-and a full flag reported through the backup stuck at 1. Commit adf7334
-listed the five runs in the failover designs' own bench, and its release
-run failed the design check instead.
-
-.. code-block:: text
-
-   FAIL  design       13 of 14 items passed, 76 s
-           fail bench/runs: 17 runs (at most 12)
-   SIGNOFF FAIL mcr_part-failover (not signed off): 29 passed; failed: design
-
-Commit d2f7a6b took the five runs back to the extra bench, and the failover
-top's release run was made on it. Commit ab6f819 lets one run of the
-failover bench execute several tests in turn, with both resets between
-them, and lists the seventeen test configurations in nine runs of the
-failover designs' own bench (``runs/failover-bench.rst``, section 5).
-Commit ee39b0d adds link 0 as the backup of every other link to the
-backups test, free and with full lossy regions, and a read of every offset
-of every link. Runs ``--only`` on ee39b0d gave the figures below.
-
-=============================== ================== ==================
-Figure                          mcr_part-failover  mcr_top-failover
-=============================== ================== ==================
-own bench runs                  9 (at most 12)     9 (at most 12)
-mutants, all                    28 of 30           29 of 30
-mutants, control logic          19 of 20           19 of 20
-simulation time of all runs     19.6 s             21.6 s
-=============================== ================== ==================
-
-At the top the full flag reported through backup 0 (mutant 5) is now
-caught. The DROP2 offset's case constant with bit 1 inverted (mutant 30)
-survives the read of every offset, and is listed as a weakness. The failover
-partition's release run on ee39b0d passed, with the lines below.
-
-.. code-block:: text
-
-   PASS  mutants      2 of 2 items passed, 1435 s
-   PASS  record       23 of 23 items passed, 0 s
-   SIGNOFF PASS mcr_part-failover: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-It read 28 of 30 mutants and 19 of 20 in control logic, setup +79.1 ps and
-hold +6.5 ps. The failover top's release run was not made again on ee39b0d,
-since a whole run of the top takes over an hour, and its last release run
-(d2f7a6b) read the failing partition run of that commit.
-
+The failover partition's first release run counted only the base's twelve
+runs for mutants, with the failover runs as an extra bench, and read 24 of
+30 caught (bar 26). Listed as the design's own bench, the seventeen runs
+failed the design check, which allows twelve (commit adf7334). The bench now
+runs several tests in one run, in nine runs (``failover-bench``, section 5).
+The failover top's release run on d2f7a6b failed levels because it read the
+failing partition release run of that commit.
