@@ -76,10 +76,27 @@ The tops' two open items stand in ``signoff/pending`` as faults of the
 command, and were tried again in this run. Its ir check read 3.97% on VDD
 and 4.48% on VSS at the base top, and 4.00% and 4.52% at the failover top,
 against 2.0%, with the worst node at the point where it feeds a
-partition's current (``u_part1 (448.146, 264.687)`` on VDD). Its lvs check
-reported 1,964 n-wells without a tap at the base top and 2,032 at the
-failover top, every place listed on u_part1's centre line, while the own
-count found every one of each merged GDS's 4,394 n-wells tapped.
+partition's current (``u_part1 (448.146, 264.687)`` on VDD, ``u_part2
+(147.474, 33.507)`` on VSS). Its lvs check reported 1,964 n-wells without a
+tap at the base top and 2,032 at the failover top, every place listed on
+u_part1's centre line, while the own count found every one of each merged
+GDS's 4,394 n-wells tapped. The verdict lines of the four runs, and the open
+items of the tops (cut at 100 characters), are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS mcr_part: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mcr_part-failover: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mcr_top (not signed off): 27 passed; open: ir, lvs; not applicable: frozen, antenna,
+     rebuilt, faults, record
+           fail wells: 1964 n-wells reach no tap (fill every row): 448.146,246.78 um, 448.146,241.38 um
+           fail drop/VDD: 3.9704 % (at most 2), 27.8 mV at u_part1 (448.146, 264.687) [open: tool: ...
+           fail drop/VSS: 4.4813 % (at most 2), 31.4 mV at u_part2 (147.474, 33.507) [open: tool: ...
+   SIGNOFF OPEN mcr_top-failover (not signed off): 27 passed; open: ir, lvs; not applicable: frozen,
+     antenna, rebuilt, faults, record
+           fail wells: 2032 n-wells reach no tap (fill every row): 448.146,246.78 um, 448.146,241.38 um
+           fail drop/VDD: 4.0003 % (at most 2), 28 mV at u_part1 (448.146, 264.687) [open: tool: ...
+           fail drop/VSS: 4.5151 % (at most 2), 31.6 mV at u_part2 (147.474, 33.507) [open: tool: ...
 
 3 Figures
 =========
