@@ -34,7 +34,10 @@ Phase Steps                                          Ended (UTC)
 7     failover top's own drop and well checks        04:04
 ===== ============================================== ===============
 
-The run ended at 04:05 with 20 steps passed and none failed. The layouts
+The run ended at 04:05 with 20 steps passed and none failed. After the
+release runs (section 4), ``make handoff`` was run in the same clone: it
+found every layout stage up to date, built the views of both revisions
+again and read them back, 132 items passed and none failed (exit 0). The layouts
 took minutes; the sign-off runs and the failover bench's compilation took
 the rest. The tops' runs took 62 minutes (base) and 74 minutes (failover),
 most of it in their drc checks.
@@ -165,8 +168,8 @@ in the table below.
 Level              Commit     Verdict
 ================== ========== =========================================
 mcr_part-failover  cb48c28    SIGNOFF PASS, 30 checks (04:05 to 04:28)
-mcr_top-failover   cb48c28    started at 04:28; its verdict is not in
-                              this commit
+mcr_top-failover   cb48c28    SIGNOFF FAIL, 28 passed, failed: ir, lvs
+                              (04:28 to 05:49)
 mcr_part           37d926c    SIGNOFF PASS, 30 checks (section 5)
 mcr_top            37d926c    SIGNOFF FAIL, 28 passed, failed: ir, lvs
                               (section 5)
@@ -182,6 +185,23 @@ lines below.
    PASS  mutants      2 of 2 items passed, 1342 s
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS mcr_part-failover: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The failover top's release run failed only on the two items that the
+pending list holds as faults of the command, with the same figures as its
+recorded run (4.00% and 4.52% of drop, 2,032 wells), since a release run
+fails every open item. Its levels check read the failover partition's
+passing release run above. It read 30 of 30 mutants and 19 of 20 in control
+logic, setup +54.9 ps and hold +8.3 ps. The command printed 3,844 s for
+its mutants check and 4,906 s for its drc check.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4906 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL mcr_top-failover (not signed off): 28 passed; failed: ir, lvs; not applicable:
+     frozen, antenna, rebuilt, faults
 
 The base levels' release runs were not made again in this session. Their
 runs on commit 37d926c judged the same base RTL, bench, constraints and
