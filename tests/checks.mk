@@ -6,10 +6,10 @@ include tools/sim.mk
 
 CHECK_CASES := tests/cases
 
-.PHONY: checks check-latency check-xprop check-depth
-.PHONY: checks-fail check-latency-fails check-xprop-fails check-depth-fails
+.PHONY: checks check-latency check-xprop check-depth check-counters
+.PHONY: checks-fail check-latency-fails check-xprop-fails check-depth-fails check-counters-fails
 
-checks: check-latency check-xprop check-depth checks-fail
+checks: check-latency check-xprop check-depth check-counters checks-fail
 
 check-latency:
 	scripts/check_latency.sh
@@ -20,6 +20,11 @@ check-xprop:
 check-depth:
 	scripts/check_depth.sh
 
+# Both revisions: the failover revision's link registers add REDIRECTS
+check-counters:
+	scripts/check_counters.sh
+	scripts/check_counters.sh -f
+
 # ----------------------------------------------------------------------
 # Each check on a bad input, passing only when the check fails
 # ----------------------------------------------------------------------
@@ -29,7 +34,7 @@ expect_fail = status=0; $(2) || status=$$?; \
   if [ $$status -eq 1 ]; then echo "$(1) PASS: the check failed as it must"; \
   else echo "$(1) FAIL: the check gave exit $$status on a bad input, not 1"; exit 1; fi
 
-checks-fail: check-latency-fails check-xprop-fails check-depth-fails
+checks-fail: check-latency-fails check-xprop-fails check-depth-fails check-counters-fails
 
 check-latency-fails:
 	@$(call expect_fail,$@ (limit_below_design),scripts/check_latency.sh -l $$(sed -n 's/^limit //p' $(CHECK_CASES)/latency/limit_below_design))
@@ -41,3 +46,8 @@ check-xprop-fails:
 check-depth-fails:
 	@$(call expect_fail,$@ (read_waits_for_room),scripts/check_depth.sh -d 1 -c $(CHECK_CASES)/depth/read_waits_for_room.sed)
 	@$(call expect_fail,$@ (commits_one_more),scripts/check_depth.sh -d 3 -c $(CHECK_CASES)/depth/commits_one_more.sed)
+
+check-counters-fails:
+	@$(call expect_fail,$@ (link_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/link_wraps.sed)
+	@$(call expect_fail,$@ (table_sec_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/table_sec_wraps.sed)
+	@$(call expect_fail,$@ (link_wraps failover),scripts/check_counters.sh -f -c $(CHECK_CASES)/counters/link_wraps.sed)
