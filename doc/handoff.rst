@@ -98,8 +98,9 @@ SDC                             each mode's written file reads on the netlist an
 port arcs                       at every corner, each port's setup and hold slack with the
                                 timing model equals the flat slack of the level's own netlist
                                 and SPEF within 5 ps, with the same constraints and corner
-corners                         the latest clock-to-output of the fast model is at most 0.8 of
-                                the slow model's, and the typical lies between them
+corners                         the latest clock-to-output of the fast model, and each clock's
+                                minimum period in the fast view, are at most 0.8 of the slow
+                                model's, and the typical lies between them
 =============================== ================================================================
 
 For the arc comparison both sides read the project's constraints as before
@@ -114,3 +115,7 @@ capture clock's latency, so setup at those two ports is not compared.
 
 ``make handoff-check-fails`` renames one pin of the base partition's LEF
 (``copy_ready[5]``) and must see the read-back fail, with exit status 1.
+It then writes the base partition's fast view in a session that loads the
+slow corner beside it, which is how a view must not be written, puts it in
+a copy of the views, and must see that read-back fail too: such a session
+gives the fast view the slow corner's minimum periods.

@@ -128,3 +128,22 @@ handoff-check-fails:
 	@$(call own_expect_fail,$@ (rename_pin),$(call handoff_check_part,$(HANDOFF_BAD)/views,$(HANDOFF)/base/mcr_top/mcr_top.v,$(HANDOFF_BAD)/check) \
 	  > $(HANDOFF_BAD)/check.txt)
 	@grep -E '^FAIL' $(HANDOFF_BAD)/check.txt
+	@$(MAKE) --no-print-directory handoff-check-fails-corners
+
+# The base partition's fast view written in a session that also holds the
+# slow corner, as a view must not be written, must fail the read-back too
+HANDOFF_MIXED := $(HANDOFF_CHECK)/mixed
+
+.PHONY: handoff-check-fails-corners
+handoff-check-fails-corners: THREADS := 1
+handoff-check-fails-corners:
+	@rm -rf $(HANDOFF_MIXED) && mkdir -p $(HANDOFF_MIXED)/views $(HANDOFF_MIXED)/written
+	@$(call part_stage,flow/common/abstract.tcl,$(PART_BUILD)/final.odb,abstract_fast_with_slow,CLOCK_TREE_BUILT=1 \
+	  CORNERS="fast slow" SDC_FILE=$(PART_BUILD)/abstract/mcr_part_views.sdc VIEW_DIR=$(HANDOFF_MIXED)/written)
+	@for view in $(HANDOFF)/base/mcr_part/*; do ln -s $(abspath $$view) $(HANDOFF_MIXED)/views/; done
+	@rm $(HANDOFF_MIXED)/views/mcr_part_fast.lib
+	@cp $(HANDOFF_MIXED)/written/mcr_part_fast.lib $(HANDOFF_MIXED)/views/
+	@$(call own_changed,$(HANDOFF)/base/mcr_part/mcr_part_fast.lib,$(HANDOFF_MIXED)/views/mcr_part_fast.lib)
+	@$(call own_expect_fail,handoff-check-fails (fast_with_slow),$(call handoff_check_part,$(HANDOFF_MIXED)/views,$(HANDOFF)/base/mcr_top/mcr_top.v,$(HANDOFF_MIXED)/check) \
+	  > $(HANDOFF_MIXED)/check.txt)
+	@grep -E '^FAIL' $(HANDOFF_MIXED)/check.txt

@@ -120,3 +120,33 @@ would have redone layouts that other work was changing at the time. After
 section 3 the collection was made to stop on a LEF or Liberty view older
 than its level's netlist; that guard was seen to pass on the current
 builds, and was not seen to fail.
+
+6 Corner of each view
+=====================
+
+Each Liberty view is written in a session that loads only its own corner
+(``flow/common/read.tcl``, ``CORNERS``). To see what a session with a
+second corner does to a view on this flow, the base partition's fast view
+was written once more from the same ``final.odb`` with the slow corner
+loaded beside the fast one (``make handoff-check-fails-corners``, on the
+views and layouts of the closing run of release 1.0, commit cb48c28). Its
+clock-to-output and port arcs came out equal to the good fast view's; only
+the minimum period constraints of both clock pins took the slow corner's
+values, in 16 lines of the file:
+
+=========== ========= ========= =======================
+Clock pin   Good fast Slow      Fast with slow loaded
+=========== ========= ========= =======================
+clk         575.1 ps  836.8 ps  836.8 ps
+ring_clk    330.0 ps  586.3 ps  586.3 ps
+=========== ========= ========= =======================
+
+The read-back compared only the latest clock-to-output across corners, so
+it passed that view. It now also compares each clock's minimum period in
+the three views, with the same rule (fast at most 0.8 of slow, typical
+between). On the views of the closing run every level passed, 144 items
+and none failed (fast over slow 0.69 and 0.56 at the base partition, 0.67
+and 0.54 at the failover partition, 0.55 and 0.52 at the base top, 0.58
+and 0.50 at the failover top, for clk and ring_clk), and the view written
+with the slow corner loaded failed on both clock pins (fast over slow
+1.00), with exit status 1, as did the renamed pin.

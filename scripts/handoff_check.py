@@ -111,6 +111,28 @@ def liberty_pins(path, design):
     return pins
 
 
+def minimum_periods(path, design):
+    """Each clock pin's largest minimum_period constraint in the view."""
+    opener = gzip.open if path.endswith(".gz") else open
+    text = opener(path, "rt").read()
+    start = re.search(rf'cell\s*\(\s*"?{re.escape(design)}"?\s*\)', text)
+    if not start:
+        return None
+    periods = {}
+    chunks = re.split(r'(?<![\w_])pin\s*\(\s*"?([^")]+)"?\s*\)', text[start.end():])
+    for name, body in zip(chunks[1::2], chunks[2::2]):
+        for match in re.finditer(r"timing_type\s*:\s*minimum_period\s*;", body):
+            group = body[match.end():]
+            following = re.search(r"(?<![\w_])timing\s*\(", group)
+            if following:
+                group = group[:following.start()]
+            values = [float(value) for found in re.findall(r'values\s*\(\s*"([^"]*)"', group)
+                      for value in found.split(",")]
+            if values:
+                periods[name] = max(values + [periods.get(name, 0.0)])
+    return periods
+
+
 def latency_free_ports(path):
     """Ports under a set_max_delay -ignore_clock_latency: the model's check
     arcs carry the capture clock's latency, so it cannot hold them."""
@@ -250,6 +272,21 @@ def main():
             judge(False, f"Liberty {corner}: no cell {design}")
             continue
         compare_names(f"Liberty {corner} against the netlist's ports", ports, found, judge)
+
+    # Each view is its own corner's: a session that loaded a second corner
+    # beside the one written gives the view that corner's minimum periods
+    periods = {corner: minimum_periods(views[f"lib_{corner}"], design) or {} for corner in CORNERS}
+    clocks = sorted(set(periods["slow"]) | set(periods["typical"]) | set(periods["fast"]))
+    judge(bool(clocks), f"minimum period arcs in the views: {', '.join(clocks) or 'none'}")
+    for clock in clocks:
+        slow, typical, fast = (periods[corner].get(clock) for corner in ("slow", "typical", "fast"))
+        if None in (slow, typical, fast):
+            judge(False, f"minimum period of {clock}: not in every corner's view")
+            continue
+        ratio = fast / slow
+        judge(ratio <= CORNER_RATIO_MAX and fast < typical < slow,
+              f"minimum period of {clock}: slow {slow:.1f} ps, typical {typical:.1f} ps, fast {fast:.1f} ps, "
+              f"fast over slow {ratio:.2f} limit {CORNER_RATIO_MAX:g}")
 
     # ------------------------------------------------------------------
     # GDS
