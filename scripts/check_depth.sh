@@ -35,7 +35,7 @@ for depth in $depths; do
   log=$build/sim.log
   $sim "$build/files.f" depth_tb 1 > "$log" 2>&1
   status=$?
-  grep -E '^(link_copies|stall|most|order)' "$log" | sed "s/^/depth $depth: /"
+  grep -E '^(link_copies|stall|most|order|held)' "$log" | sed "s/^/depth $depth: /"
   if grep -q '^DEPTH PASS' "$log" && [ $status -eq 0 ]; then
     echo "depth $depth: PASS"
   elif grep -q '^DEPTH FAIL' "$log"; then

@@ -46,6 +46,10 @@ check-xprop-fails:
 check-depth-fails:
 	@$(call expect_fail,$@ (read_waits_for_room),scripts/check_depth.sh -d 1 -c $(CHECK_CASES)/depth/read_waits_for_room.sed)
 	@$(call expect_fail,$@ (commits_one_more),scripts/check_depth.sh -d 3 -c $(CHECK_CASES)/depth/commits_one_more.sed)
+	@$(call expect_fail,$@ (commits_one_more depth 1),scripts/check_depth.sh -d 1 -c $(CHECK_CASES)/depth/commits_one_more.sed)
+	@grep -Eq '^held register: [0-9]+ stalled cycles over 16 links, [1-9][0-9]* with' \
+	  build/checks/depth1_commits_one_more/sim.log \
+	  || { echo "$@ (commits_one_more depth 1) FAIL: the held register check saw no read at a stalled register"; exit 1; }
 
 check-counters-fails:
 	@$(call expect_fail,$@ (link_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/link_wraps.sed)

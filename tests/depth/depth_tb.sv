@@ -136,6 +136,34 @@ module depth_tb;
     end
   end
 
+  // The read register of each link loads only on a read that finds it
+  // empty or leaving. In every slice clock cycle in which it holds a copy
+  // that cannot leave, no read may arrive, and the queue's read port must
+  // still give the word held: a load there would change nothing. This is
+  // why the load condition stuck at 1 is seen at no port.
+  int held_stalled = 0;
+  int held_errors  = 0;
+
+  for (genvar link = 0; link < PART_LINKS; link++) begin : g_held_probe
+    always @(posedge dut.g_link[link].u_slice.gated_clk) begin
+      if (watching && dut.g_link[link].u_slice.u_dequeue.held_valid === 1'b1 &&
+          dut.g_link[link].u_slice.u_dequeue.held_leaves === 1'b0) begin
+        held_stalled++;
+        if (dut.g_link[link].u_slice.u_dequeue.read_valid !== 1'b0) begin
+          if (held_errors < 10)
+            $display("ERROR: link %0d: a read met a stalled held register at %0t", link, $realtime);
+          held_errors++;
+        end else if (dut.g_link[link].u_slice.u_dequeue.read_data !==
+                     dut.g_link[link].u_slice.u_dequeue.held_code) begin
+          if (held_errors < 10)
+            $display("ERROR: link %0d: the read port left the held word while it was stalled at %0t",
+                     link, $realtime);
+          held_errors++;
+        end
+      end
+    end
+  end
+
   // Departures: first copy of its class, and no copy of a higher class
   // overtaken more than BOUND times once readable
   task automatic note_departure(input int link, input logic [DESC_W-1:0] desc);
@@ -328,8 +356,14 @@ module depth_tb;
       total += sent[link];
     $display("order errors %0d, copies not delivered %0d, issues %0d, copies sent %0d",
              order_errors, lost, next_id - 1, total);
+    $display("held register: %0d stalled cycles over 16 links, %0d with a read or another word at the port",
+             held_stalled, held_errors);
     if (link_min != WINDOW || order_errors != 0 || lost != 0 || most_overtaken > BOUND)
       $display("DEPTH FAIL: depth %0d", PREFETCH_DEPTH);
+    else if (held_errors != 0)
+      $display("DEPTH FAIL: depth %0d, the held register was loadable while stalled", PREFETCH_DEPTH);
+    else if (COMMIT_LIMIT > PREFETCH_DEPTH + 1 && held_stalled == 0)
+      $display("DEPTH FAIL: depth %0d, the held register never stalled, so its check saw nothing", PREFETCH_DEPTH);
     else if (stall_wrong != 0)
       $display("DEPTH FAIL: depth %0d, %0d stall trials off the expected count", PREFETCH_DEPTH, stall_wrong);
     else
