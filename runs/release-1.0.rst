@@ -170,9 +170,10 @@ Level              Commit     Verdict
 mcr_part-failover  cb48c28    SIGNOFF PASS, 30 checks (04:05 to 04:28)
 mcr_top-failover   cb48c28    SIGNOFF FAIL, 28 passed, failed: ir, lvs
                               (04:28 to 05:49)
-mcr_part           37d926c    SIGNOFF PASS, 30 checks (section 5)
-mcr_top            37d926c    SIGNOFF FAIL, 28 passed, failed: ir, lvs
-                              (section 5)
+mcr_part           cb48c28    SIGNOFF PASS, 30 checks (06:08 to 06:20,
+                              next session)
+mcr_top            cb48c28    SIGNOFF FAIL, 28 passed, failed: ir, lvs
+                              (06:20 to 07:20, next session)
 ================== ========== =========================================
 
 The failover partition's release run read 28 of 30 mutants (93.3%) and 19
@@ -203,11 +204,36 @@ its mutants check and 4,906 s for its drc check.
    SIGNOFF FAIL mcr_top-failover (not signed off): 28 passed; failed: ir, lvs; not applicable:
      frozen, antenna, rebuilt, faults
 
-The base levels' release runs were not made again in this session. Their
-runs on commit 37d926c judged the same base RTL, bench, constraints and
-layout scripts (no file of these changed between 37d926c and cb48c28), on
-layouts whose sign-off figures equal this run's. A release run fails every
-open item, so neither top can pass it while the command's two faults stand.
+The base levels' release runs were made at the start of the next session,
+in the same clone of cb48c28 and on the same layouts, one whole run at a
+time, by the same version of the command (1.6d). The base partition's read
+28 of 30 mutants (93.3%) and 18 of 20 in control logic (90%), setup +43.3
+ps and hold +9.0 ps, lines 99.7% and branches 98.0%. The base top's failed
+only on the two items that the pending list holds as faults of the command,
+which were so tried again, with the figures of the closing run: 3.97% of
+drop on VDD and 4.48% on VSS, 1,964 wells. It read 30 of 30 mutants and 19
+of 20 in control logic, setup +19.0 ps and hold +6.5 ps, and its levels
+check read the base partition's passing release run.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 697 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS mcr_part: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   FAIL  lvs          6 of 7 items passed, 479 s
+           fail wells: 1964 n-wells reach no tap (fill every row): 448.146,246.78 um, ...
+   FAIL  ir           0 of 2 items passed, 1424 s
+           fail drop/VDD: 3.9704 % (at most 2), 27.8 mV at u_part1 (448.146, 264.687) [open: tool: ...
+           fail drop/VSS: 4.4813 % (at most 2), 31.4 mV at u_part2 (147.474, 33.507) [open: tool: ...
+   PASS  drc          3 of 3 items passed, 3638 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL mcr_top (not signed off): 28 passed; failed: ir, lvs; not applicable: frozen,
+     antenna, rebuilt, faults
+
+Every level of both revisions has so had its release run on commit cb48c28.
+A release run fails every open item, so neither top can pass it while the
+command's two faults stand.
 
 5 Earlier runs
 ==============
