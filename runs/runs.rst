@@ -55,6 +55,10 @@ release 1.0 partition                 mcr_part sign-off  +43.3  0        +9.0  -
 release 1.0 failover partition        mcr_part sign-off  +79.1  0        +6.5  --       0   --         release-1.0
 release 1.0 top                       mcr_top  sign-off  +19.0  0        +6.5  --       0   --         release-1.0
 release 1.0 failover top              mcr_top  sign-off  +54.9  0        +8.3  --       0   --         release-1.0
+after 1.0 partition                   mcr_part sign-off  +43.3  0        +9.0  --       0   --         after-1.0
+after 1.0 failover partition          mcr_part sign-off  +79.1  0        +6.5  --       0   --         after-1.0
+after 1.0 top                         mcr_top  sign-off  +19.0  0        +6.5  --       0   --         after-1.0
+after 1.0 failover top                mcr_top  sign-off  +54.9  0        +8.3  --       0   --         after-1.0
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
