@@ -75,5 +75,6 @@ passed 144 items and failed none, and its two bad cases (a renamed pin, and
 a fast view written beside the slow corner) failed with exit status 1.
 
 The landing checks (``bash .ci/run``, from a clean clone with an empty
-HOME) passed on commit 7678a47 in 782 s and on commit b92184e in 737 s, 10
+HOME) passed on commit 7678a47 in 782 s, on commit b92184e in 737 s and on
+commit ebfcccd in 802 s, 10
 steps each.
