@@ -79,7 +79,7 @@ ci_step = if $(2); then echo "PASS $(1)" >> $(CI_LOG); else echo "FAIL $(1)" >> 
 .PHONY: ci ci-layout ci-early ci-own
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	-@$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-part ci-function-failover
+	-@$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-part ci-function-failover ci-survivors
 	-@$(MAKE) --no-print-directory ci-layout ci-early ci-own
 	@cat $(CI_LOG)
 	@echo "$$(grep -c '^PASS' $(CI_LOG)) passed, $$(grep -c '^FAIL' $(CI_LOG)) failed"
@@ -131,6 +131,11 @@ ci-early:
 	@$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top $(ci_top_views))
 	@$(call ci_step,early-top,signoff run signoff/mcr_top.toml --early $(TOP_BUILD)/synth/mcr_top.v \
 	  -D part_views=$(CI_VIEWS) $(CI_CHECK)/early-top)
+
+# Proofs of the surviving mutants, beside the function checks
+.PHONY: ci-survivors
+ci-survivors:
+	@$(call ci_step,survivor-proofs,$(MAKE) --no-print-directory -f tests/checks.mk -j 5 survivors survivors-fail)
 
 # Own simulation checks, each with its failing case
 ci-own:

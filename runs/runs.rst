@@ -63,8 +63,9 @@ after 1.0 failover top                mcr_top  sign-off  +54.9  0        +8.3  -
 
 Runs that judged no layout stage have records of their own: the failover
 bench and its mutants (``failover-bench``), the whole block's idle power
-(``idle-power``), the scan order and capture check (``scan-check``) and the
-hand-off read-back (``handoff``).
+(``idle-power``), the scan order and capture check (``scan-check``), the
+hand-off read-back (``handoff``) and the proofs of the surviving mutants
+(``survivor-proofs``).
 
 The release runs of every level, which judged no layout stage either, are
 recorded in ``release-1.0``.

@@ -55,3 +55,30 @@ check-counters-fails:
 	@$(call expect_fail,$@ (link_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/link_wraps.sed)
 	@$(call expect_fail,$@ (table_sec_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/table_sec_wraps.sed)
 	@$(call expect_fail,$@ (link_wraps failover),scripts/check_counters.sh -f -c $(CHECK_CASES)/counters/link_wraps.sed)
+
+# ----------------------------------------------------------------------
+# Proofs of the mutants that no test can catch
+# ----------------------------------------------------------------------
+
+# Separate targets, so that make -j runs the proofs side by side
+SURVIVOR_CASES := $(CHECK_CASES)/survivors
+SURVIVORS      := top_90_held_code part_14_write_addr_reset
+
+.PHONY: survivors survivors-fail
+survivors: $(addprefix survivor-base-,$(SURVIVORS)) $(addprefix survivor-failover-,$(SURVIVORS))
+
+survivor-base-%:
+	scripts/prove_survivor.sh $(SURVIVOR_CASES)/$*.sed
+
+survivor-failover-%:
+	scripts/prove_survivor.sh -f $(SURVIVOR_CASES)/$*.sed
+
+survivors-fail:
+	@$(call expect_fail,$@ (pop_inverted),scripts/prove_survivor.sh $(SURVIVOR_CASES)/pop_inverted.sed)
+
+# Proofs that did not end within their limit (tests/README.rst, section 7)
+SURVIVORS_OPEN := part_91_held_syndrome part_9_gate_open part_108_queued
+
+.PHONY: survivors-open
+survivors-open: $(addprefix survivor-base-,$(SURVIVORS_OPEN)) survivor-failover-part_91_held_syndrome \
+  survivor-failover-part_9_gate_open

@@ -1,0 +1,76 @@
+..
+   ----------------------------------------------------------------------
+   survivor-proofs.rst    Proofs of the surviving mutants
+   ----------------------------------------------------------------------
+
+============================
+Proofs of surviving mutants
+============================
+
+1 Cause
+=======
+
+Both tops' control draws leave mutant 90 (``held_code`` loaded in every
+cycle), and the partitions leave mutants 9, 14, 91 and 108. Each was
+explained in the bench's documentation by reasoning, and mutant 90 also by
+an assertion in the own depth check over that bench's stimulus, which is
+not a proof. The check ``scripts/prove_survivor.sh`` now compares one link
+slice with a mutated copy under the same inputs, from the end of reset,
+for every input sequence and every content of the queue
+(``tests/README.rst``, section 7).
+
+2 Runs
+======
+
+The equivalence tool was tried first on mutant 90. It found no relation
+between the registers within its budget (361 s, exit 2) unless it was let
+pick the power-up values of registers without a reset, which the claim
+can't allow (``tools/README.rst``, section 4). The model checker stands in.
+
+``make -f tests/checks.mk -j 5 survivors survivors-fail`` ran on the
+working tree of this record's commit, with other proofs beside it, in
+5 min 26 s. Each proof's time is given in the table below.
+
+================================== ========== ======================== =========
+Proof                              Revision   Result                   Time
+================================== ========== ======================== =========
+``top_90_held_code``               base       PASS                     300 s
+``top_90_held_code``               failover   PASS                     302 s
+``part_14_write_addr_reset``       base       PASS                     225 s
+``part_14_write_addr_reset``       failover   PASS                     325 s
+``pop_inverted`` (bad input)       base       FAIL as it must, step 19  87 s
+================================== ========== ======================== =========
+
+Alone, the base proof of mutant 90 took 193 s.
+
+3 Open proofs
+=============
+
+The proofs of mutants 91, 9 and 108 were run to their limit of 1,200 s
+with the targets of ``make survivors-open``, three side by side and then
+two, and did not end. Each printed a line such as the one below, and the table gives the
+last frame that ABC's PDR reached::
+
+   prove_survivor FAIL: part_91_held_syndrome, the proof did not complete, log in
+   build/checks/survivors/part_91_held_syndrome/proof.log
+
+=============================== ========== ===========
+Proof                           Revision   Last frame
+=============================== ========== ===========
+``part_91_held_syndrome``       base       25
+``part_91_held_syndrome``       failover   25
+``part_9_gate_open``            base       17
+``part_9_gate_open``            failover   18
+``part_108_queued``             base       24
+=============================== ========== ===========
+
+Two further attempts were made and stopped, neither of which is
+committed. Assertions that the
+copies' registers agree wherever they are read (occupancy, pointers,
+counters, the held and head registers under their valid bits), proved
+with the ports, did not let ABC's PDR end within seven minutes (frames 49
+to 55 reached). k-induction to depth 8 with the same assertions failed on
+states that can't be reached, in which the sampled clock and the clock
+gate's latch disagree, because the clocks are modelled as signals. These
+three mutants keep the reasoning in ``tb/README.rst``, and the README lists
+them as a weakness.
