@@ -74,3 +74,11 @@ states that can't be reached, in which the sampled clock and the clock
 gate's latch disagree, because the clocks are modelled as signals. These
 three mutants keep the reasoning in ``tb/README.rst``, and the README lists
 them as a weakness.
+
+4 Landing checks
+================
+
+``bash .ci/run`` passed on commit 208a149 from a clean clone with an empty
+HOME, 11 steps in 727 s, against 737 to 802 s for the landing checks of
+the three commits recorded in ``after-1.0``. The survivor proofs ran
+beside the function checks.
