@@ -64,16 +64,19 @@ Proof                           Revision   Last frame
 ``part_108_queued``             base       24
 =============================== ========== ===========
 
-Two further attempts were made and stopped, neither of which is
-committed. Assertions that the
-copies' registers agree wherever they are read (occupancy, pointers,
-counters, the held and head registers under their valid bits), proved
-with the ports, did not let ABC's PDR end within seven minutes (frames 49
-to 55 reached). k-induction to depth 8 with the same assertions failed on
-states that can't be reached, in which the sampled clock and the clock
-gate's latch disagree, because the clocks are modelled as signals. These
-three mutants keep the reasoning in ``tb/README.rst``, and the README lists
-them as a weakness.
+Three further attempts were made, none of which is committed.
+Assertions that the copies' registers agree wherever they are read
+(occupancy, pointers, counters, the held and head registers under their
+valid bits), proved with the ports, did not let ABC's PDR end within seven
+minutes (frames 49 to 55 reached). k-induction to depth 8 with the same
+assertions failed on states that can't be reached, in which the sampled
+clock and the clock gate's latch disagree, because the clocks are modelled
+as signals. For mutant 91, the proof was also split through the slice with
+both held registers loaded in every cycle, proving the reference against
+it and mutant 91 against it (the second with mutant 91 in both copies).
+Neither proof ended within 1,200 s (frame 25 in both). These three mutants
+keep the reasoning in ``tb/README.rst``, and the README lists them as a
+weakness.
 
 4 Landing checks
 ================
