@@ -1,6 +1,6 @@
 diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
---- a/model/mcr_model.sv	2026-12-23 23:21:13.833827743 +0000
-+++ b/model/mcr_model.sv	2026-12-23 23:21:13.840271856 +0000
+--- a/model/mcr_model.sv	2026-12-24 15:29:03.103871716 +0000
++++ b/model/mcr_model.sv	2026-12-24 15:29:03.106647571 +0000
 @@ -30,7 +30,7 @@
    localparam logic [3:0] O_REDIRECTS = 4'h9;
  
@@ -358,8 +358,8 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
      function void check_drops(int link, int cls, int counted);
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv	2026-12-23 23:21:13.833506430 +0000
-+++ b/tb/mcr_tb.sv	2026-12-24 00:04:20.922963454 +0000
+--- a/tb/mcr_tb.sv	2026-12-24 15:29:03.109995969 +0000
++++ b/tb/mcr_tb.sv	2026-12-24 15:29:03.113400523 +0000
 @@ -120,6 +120,12 @@
      return below(100) < percent;
    endfunction
@@ -383,16 +383,17 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      clocks_on = 1;
    end
  
-@@ -161,6 +166,8 @@
+@@ -161,6 +166,9 @@
  
    longint      cycle = 0;
    longint      ring_cycle = 0;
 +  string       current_test = "";
 +  longint      test_start = 0;
++  string       tests_left[$];
    bit          checking = 0;
    bit          ring_checking = 0;
  
-@@ -310,8 +317,8 @@
+@@ -310,8 +318,10 @@
      bit          judged;
  
      cycle++;
@@ -400,10 +401,12 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 -      fail("watchdog: the run did not finish");
 +    if (cycle - test_start > watchdog_cycles) begin
 +      fail($sformatf("watchdog: test %s did not finish", current_test));
++      foreach (tests_left[i])
++        $display("test %s: not run, the watchdog ended the run", tests_left[i]);
        finish_run();
      end
      reset_settled = core_in_reset && (cycle - core_reset_fell > RESET_LAG);
-@@ -540,17 +547,19 @@
+@@ -540,17 +550,19 @@
      logic done;
      logic error;
      bit table_half1 = write && hop == 0 && addr < 16'h2000 && addr[0];
@@ -427,7 +430,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1724,6 +1733,554 @@
+@@ -1724,6 +1736,554 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -982,7 +985,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1817,10 +2374,8 @@
+@@ -1817,10 +2377,8 @@
      $finish;
    endtask
  
@@ -995,7 +998,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
        "workload":   test_workload();
        "hold":       test_hold();
        "thresholds": test_thresholds();
-@@ -1830,8 +2385,57 @@
+@@ -1830,8 +2388,65 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
@@ -1043,20 +1046,28 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
 +        tests.push_back(test_name.substr(from, i - 1));
 +        from = i + 1;
 +      end
++    tests_left = tests;
 +    power_up();
 +    foreach (tests[i]) begin
++      int errors_before;
++
 +      if (i > 0) restart();
-+      current_test = tests[i];
++      current_test = tests_left.pop_front();
 +      test_start   = cycle;
 +      $display("test %s from cycle %0d", current_test, cycle);
++
++      // Each test prints its own first errors
++      errors_before = model.errors;
++      model.error_print_limit = errors_before + 30;
 +      run_test(current_test);
++      $display("test %s: %0d errors", current_test, model.errors - errors_before);
 +    end
      finish_run();
    end
  
 diff -ruN a/tb/tests b/tb/tests
---- a/tb/tests	2026-12-23 23:21:13.833712396 +0000
-+++ b/tb/tests	2026-12-23 23:21:13.841801064 +0000
+--- a/tb/tests	2026-12-24 15:29:03.116283940 +0000
++++ b/tb/tests	2026-12-24 15:29:03.119674288 +0000
 @@ -1,12 +1,9 @@
  +test=workload +ring_ns=10
 -+test=hold +ring_ns=2
