@@ -197,3 +197,28 @@ The second run is in ``build/so-top-failover-mut2``. The control draw's
 survivor in both is mutant 90, a held register's load condition stuck at 1
 (``tb/README.rst``, section 3). The high eight bits of both counters are seen
 at 0 only.
+
+7 Results for each test
+=======================
+
+Commit bd60ddb gives each test of a run its own error count and its own
+first 30 errors, and names the tests that a watchdog stop leaves unrun.
+The pass or fail of a run is unchanged. Two short runs of the patched
+bench, built at ``-O0``, printed the lines below; the second has a watchdog
+of 2,000 cycles as its bad input::
+
+   test failover: 0 errors
+   test backups: 0 errors
+   test refusal_reset: 0 errors
+   BENCH PASS
+
+   BENCH ERROR 1935000: watchdog: test hold did not finish
+   test refusal_reset: not run, the watchdog ended the run
+   test backups: not run, the watchdog ended the run
+   BENCH FAIL
+
+The landing checks on that commit (11 steps, 752 s, from a clean clone
+with an empty HOME) ran the failover partition's design,
+bench and mutants with the sign-off command: all nine runs passed, and the
+mutants gave 28 of 30 (93.3%) and 19 of 20 in control logic (95%), with
+the same survivors 9, 14 and 91 as release 1.0.
