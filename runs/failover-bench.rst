@@ -222,3 +222,15 @@ with an empty HOME) ran the failover partition's design,
 bench and mutants with the sign-off command: all nine runs passed, and the
 mutants gave 28 of 30 (93.3%) and 19 of 20 in control logic (95%), with
 the same survivors 9, 14 and 91 as release 1.0.
+
+A whole sign-off run of the failover partition then ran on commit 0437fb0
+with the patched bench, on the layout of the closing run of release 1.0
+(whose layout inputs that commit leaves unchanged), with ``-j 8`` and its
+own output folder. It ended as below, in 21 minutes, with every figure
+equal to release 1.0's (setup +79.1 ps, hold +6.5 ps, mutants 93.3% and
+95%)::
+
+   PASS  bench        13 of 13 items passed, 906 s
+   PASS  gatesim      18 of 18 items passed, 1182 s
+   PASS  mutants      2 of 2 items passed, 1270 s
+   SIGNOFF PASS mcr_part-failover: 30 passed; not applicable: antenna, rebuilt, levels, faults
