@@ -236,7 +236,7 @@ equal to release 1.0's (setup +79.1 ps, hold +6.5 ps, mutants 93.3% and
    SIGNOFF PASS mcr_part-failover: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The failover top's design, bench and mutants then ran with the same bench
-on commit 57355ad (``--only design,bench,mutants``, 16 minutes): all three
+on commit b6087c5 (``--only design,bench,mutants``, 16 minutes): all three
 passed, with mutants at 30 of 30 (100%) and 19 of 20 in control logic
 (95%), the survivor being mutant 90 as in release 1.0. The failover top's
 other checks were not run again.
