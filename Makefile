@@ -135,7 +135,7 @@ ci-early:
 # Proofs of the surviving mutants, beside the function checks
 .PHONY: ci-survivors
 ci-survivors:
-	@$(call ci_step,survivor-proofs,$(MAKE) --no-print-directory -f tests/checks.mk -j 5 survivors survivors-fail)
+	@$(call ci_step,survivor-proofs,$(MAKE) --no-print-directory -f tests/checks.mk -j 6 survivors survivors-fail)
 
 # Own simulation checks, each with its failing case
 ci-own:

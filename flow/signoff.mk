@@ -90,7 +90,7 @@ so-handoff:
 
 so-own-checks:
 	@$(call signoff_step,own-checks,$(SIGNOFF_MAKE) -f tests/checks.mk checks checks-fail)
-	@$(call signoff_step,survivor-proofs,$(SIGNOFF_MAKE) -f tests/checks.mk -j 5 survivors survivors-fail)
+	@$(call signoff_step,survivor-proofs,$(SIGNOFF_MAKE) -f tests/checks.mk -j 6 survivors survivors-fail)
 
 # These read the top's own sign-off run (its workload power and its lvs
 # report), so they follow it

@@ -85,3 +85,50 @@ weakness.
 HOME, 11 steps in 727 s, against 737 to 802 s for the landing checks of
 the three commits recorded in ``after-1.0``. The survivor proofs ran
 beside the function checks.
+
+5 One-clock model
+=================
+
+The open proofs' logs showed ABC's PDR working through the sampled clocks
+and the clock gate's latch in every frame, and the k-induction attempt of
+section 3 failed on the latch's states alone. The proofs were therefore
+also run with the slice clock gate modelled as a register enable
+(``prove_survivor.sh -e``, ``tests/README.rst``, section 7), which takes
+the two clocks and the latch out of the model. The converter
+``scripts/gate_to_enable.py`` made 54 registers of the two slices enabled
+registers behind their two gates and left 3 on the clock (the proof's
+reset counter and each slice's reset register). Given the flattened
+harness with the latch model of the gate instead, it stopped with
+``$18 is a $dlatch, which is not handled`` (exit 1).
+
+The proofs ran from the working tree of this record's commit, four to six
+side by side, each alone on a thread, beside the closing run's first
+phases. Their results are given in the table below.
+
+================================== ========== ======================== =========
+Proof (one clock)                  Revision   Result                   Time
+================================== ========== ======================== =========
+``part_108_queued``                base       PASS                     666 s
+``part_9_gate_open``               failover   PASS                     196 s
+``part_14_write_addr_reset``       base       PASS                      29 s
+``part_9_gate_open``               base       no result at the limit   (note)
+``part_91_held_syndrome``          base       no result at the limit   (note)
+``part_91_held_syndrome``          failover   no result at the limit   (note)
+``pop_inverted`` (bad input)       base       FAIL as it must, step 10  10 s
+``gate_shut`` (bad input)          base       FAIL as it must, step 3    2 s
+================================== ========== ======================== =========
+
+The proofs without a result ran with a limit of 3,600 s. The base proof
+of mutant 9 was past frame 35 after 25 minutes, and the proofs of mutant
+91 stayed at frame 12 (base) and frame 12 (failover), each retrying its
+outputs. Mutants 9 and 108 both hold the gate's enable at 1 in this
+model, so the mutated slices that the base proofs compare are the same;
+the engine ended the one and not the other. ``gate_shut`` (the gate's
+functional enable tied low) shows that the enable reaches the registers
+in this model.
+
+``make survivors`` now takes the one-clock proofs of 108 (base) and 9
+(failover) beside the four two-clock proofs, and ``make survivors-fail``
+both bad inputs at one clock beside the two-clock one; the proofs without
+a result stay in ``make survivors-open``.
+

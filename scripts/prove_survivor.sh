@@ -2,16 +2,20 @@
 # ----------------------------------------------------------------------
 # prove_survivor.sh    Link slice proved equal to a mutated copy
 # ----------------------------------------------------------------------
-# Usage: prove_survivor.sh [-f] MUTANT.sed
-# -f takes the failover revision's RTL. Exit 0 when the proof holds, 1
-# when the two slices can differ, 2 when the proof could not complete.
+# Usage: prove_survivor.sh [-f] [-e] MUTANT.sed
+# -f takes the failover revision's RTL. -e models the slice's clock gate
+# as a register enable (section "Survivor proofs" of tests/README.rst).
+# Exit 0 when the proof holds, 1 when the two slices can differ, 2 when
+# the proof could not complete.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 failover=0
-while getopts f option; do
+enable_model=0
+while getopts fe option; do
   case $option in
     f) failover=1 ;;
+    e) enable_model=1 ;;
     *) exit 2 ;;
   esac
 done
@@ -19,6 +23,7 @@ shift $((OPTIND - 1))
 case_file=${1:?usage: prove_survivor.sh [-f] MUTANT.sed}
 
 name=$(basename "$case_file" .sed)
+[ $enable_model -eq 1 ] && name=${name}_enable
 [ $failover -eq 1 ] && name=failover_$name
 build=build/checks/survivors/$name
 rm -rf "$build"
@@ -65,30 +70,56 @@ done
 # Proof
 # ----------------------------------------------------------------------
 
-# Clocks are sampled as signals (multiclock), so that the clock gate's
-# latch and the gated clock are modelled as the cell works
 define=
 [ $failover -eq 1 ] && define="-D FAILOVER"
-{
-  echo "[options]"
-  echo "mode prove"
-  echo "multiclock on"
-  echo
-  echo "[engines]"
-  echo "abc pdr"
-  echo
-  echo "[script]"
-  echo "read_slang $define $(printf 'gold/%s.sv ' $slice_files)$(printf 'mutant/mut_%s.sv ' $slice_files)proof_queue.sv icg_model.sv proof_top.sv --top proof_top"
-  echo "prep -top proof_top"
-  echo
-  echo "[files]"
-  for file in "$build"/gold/*.sv "$build"/mutant/*.sv; do
-    echo "${file#$build/} $(realpath "$file")"
-  done
-  echo "proof_queue.sv $(realpath tests/survivors/proof_queue.sv)"
-  echo "icg_model.sv $(realpath tests/common/icg_model.sv)"
-  echo "proof_top.sv $(realpath tests/survivors/proof_top.sv)"
-} > "$build/proof.sby"
+sources="$(printf 'gold/%s.sv ' $slice_files)$(printf 'mutant/mut_%s.sv ' $slice_files)"
+
+if [ $enable_model -eq 0 ]; then
+  # Clocks are sampled as signals (multiclock), so that the clock gate's
+  # latch and the gated clock are modelled as the cell works
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo "multiclock on"
+    echo
+    echo "[engines]"
+    echo "abc pdr"
+    echo
+    echo "[script]"
+    echo "read_slang $define ${sources}proof_queue.sv icg_model.sv proof_top.sv --top proof_top"
+    echo "prep -top proof_top"
+    echo
+    echo "[files]"
+    for file in "$build"/gold/*.sv "$build"/mutant/*.sv; do
+      echo "${file#$build/} $(realpath "$file")"
+    done
+    echo "proof_queue.sv $(realpath tests/survivors/proof_queue.sv)"
+    echo "icg_model.sv $(realpath tests/common/icg_model.sv)"
+    echo "proof_top.sv $(realpath tests/survivors/proof_top.sv)"
+  } > "$build/proof.sby"
+else
+  # One clock: every register behind a slice's clock gate becomes a
+  # register on clk that loads only while the gate's enable is high
+  cp tests/survivors/proof_queue.sv tests/survivors/icg_enable.sv tests/survivors/proof_top.sv "$build/"
+  (cd "$build" && yosys -q -l flatten.log -p "read_slang $define ${sources}proof_queue.sv icg_enable.sv proof_top.sv --top proof_top; hierarchy -top proof_top; proc; flatten; memory; opt_clean; write_json flat.json") > /dev/null 2>&1 \
+    || { tail -5 "$build/flatten.log"; echo "prove_survivor FAIL: $name, the harness did not elaborate"; exit 2; }
+  python3 scripts/gate_to_enable.py "$build/flat.json" "$build/enabled.json" \
+    || { echo "prove_survivor FAIL: $name, the clock gates could not be made enables"; exit 2; }
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo
+    echo "[engines]"
+    echo "abc pdr"
+    echo
+    echo "[script]"
+    echo "read_json enabled.json"
+    echo "prep -top proof_top"
+    echo
+    echo "[files]"
+    echo "enabled.json $(realpath "$build/enabled.json")"
+  } > "$build/proof.sby"
+fi
 
 log=$build/proof.log
 timeout "${PROOF_TIMEOUT:-1200}" sby -f -d "$build/run" "$build/proof.sby" > "$log" 2>&1

@@ -60,12 +60,23 @@ check-counters-fails:
 # Proofs of the mutants that no test can catch
 # ----------------------------------------------------------------------
 
-# Separate targets, so that make -j runs the proofs side by side
-SURVIVOR_CASES := $(CHECK_CASES)/survivors
-SURVIVORS      := top_90_held_code part_14_write_addr_reset
+# Separate targets, so that make -j runs the proofs side by side. The
+# proofs named _enable model the slice clock gate as a register enable
+# (tests/README.rst, section 7).
+SURVIVOR_CASES  := $(CHECK_CASES)/survivors
+SURVIVORS       := top_90_held_code part_14_write_addr_reset
+SURVIVORS_BASE  := part_108_queued_enable
+SURVIVORS_FO    := part_9_gate_open_enable
 
 .PHONY: survivors survivors-fail
-survivors: $(addprefix survivor-base-,$(SURVIVORS)) $(addprefix survivor-failover-,$(SURVIVORS))
+survivors: $(addprefix survivor-base-,$(SURVIVORS) $(SURVIVORS_BASE)) \
+  $(addprefix survivor-failover-,$(SURVIVORS) $(SURVIVORS_FO))
+
+survivor-base-%_enable:
+	scripts/prove_survivor.sh -e $(SURVIVOR_CASES)/$*.sed
+
+survivor-failover-%_enable:
+	scripts/prove_survivor.sh -f -e $(SURVIVOR_CASES)/$*.sed
 
 survivor-base-%:
 	scripts/prove_survivor.sh $(SURVIVOR_CASES)/$*.sed
@@ -75,10 +86,10 @@ survivor-failover-%:
 
 survivors-fail:
 	@$(call expect_fail,$@ (pop_inverted),scripts/prove_survivor.sh $(SURVIVOR_CASES)/pop_inverted.sed)
+	@$(call expect_fail,$@ (pop_inverted enable),scripts/prove_survivor.sh -e $(SURVIVOR_CASES)/pop_inverted.sed)
+	@$(call expect_fail,$@ (gate_shut enable),scripts/prove_survivor.sh -e $(SURVIVOR_CASES)/gate_shut.sed)
 
 # Proofs that did not end within their limit (tests/README.rst, section 7)
-SURVIVORS_OPEN := part_91_held_syndrome part_9_gate_open part_108_queued
-
 .PHONY: survivors-open
-survivors-open: $(addprefix survivor-base-,$(SURVIVORS_OPEN)) survivor-failover-part_91_held_syndrome \
-  survivor-failover-part_9_gate_open
+survivors-open: survivor-base-part_91_held_syndrome_enable survivor-failover-part_91_held_syndrome_enable \
+  survivor-base-part_9_gate_open_enable
