@@ -86,49 +86,66 @@ HOME, 11 steps in 727 s, against 737 to 802 s for the landing checks of
 the three commits recorded in ``after-1.0``. The survivor proofs ran
 beside the function checks.
 
-5 One-clock model
-=================
+5 One-clock model and lemmas
+============================
 
 The open proofs' logs showed ABC's PDR working through the sampled clocks
 and the clock gate's latch in every frame, and the k-induction attempt of
 section 3 failed on the latch's states alone. The proofs were therefore
-also run with the slice clock gate modelled as a register enable
+run with the slice clock gate modelled as a register enable
 (``prove_survivor.sh -e``, ``tests/README.rst``, section 7), which takes
 the two clocks and the latch out of the model. The converter
 ``scripts/gate_to_enable.py`` made 54 registers of the two slices enabled
-registers behind their two gates and left 3 on the clock (the proof's
-reset counter and each slice's reset register). Given the flattened
-harness with the latch model of the gate instead, it stopped with
-``$18 is a $dlatch, which is not handled`` (exit 1).
+registers behind their two gates (56 in the failover revision) and left 3
+on the clock (the proof's reset counter and each slice's reset register).
+Given the flattened harness with the latch model of the gate instead, it
+stopped with ``$18 is a $dlatch, which is not handled`` (exit 1).
 
-The proofs ran from the working tree of this record's commit, four to six
-side by side, each alone on a thread, beside the closing run's first
-phases. Their results are given in the table below.
+Without lemmas, ABC's PDR proved the base partition's 108 in 666 s and the
+failover partition's 9 in 196 s, four to six proofs side by side. The base
+partition's 9 was past frame 35 after 25 minutes, and both proofs of 91
+stayed at frame 12, each retrying its outputs; these were stopped. Mutants
+9 and 108 hold the gate's enable at 1 alike in this model, yet the engine
+ended the one and not the other.
 
-================================== ========== ======================== =========
-Proof (one clock)                  Revision   Result                   Time
-================================== ========== ======================== =========
-``part_108_queued``                base       PASS                     666 s
-``part_9_gate_open``               failover   PASS                     196 s
-``part_14_write_addr_reset``       base       PASS                      29 s
-``part_9_gate_open``               base       no result at the limit   (note)
-``part_91_held_syndrome``          base       no result at the limit   (note)
-``part_91_held_syndrome``          failover   no result at the limit   (note)
-``pop_inverted`` (bad input)       base       FAIL as it must, step 10  10 s
-``gate_shut`` (bad input)          base       FAIL as it must, step 3    2 s
-================================== ========== ======================== =========
+k-induction to depth 4 (``-k``) with the lemmas of
+``tests/survivors/lemmas.svh`` then closed every case. The lemmas were
+found from the induction's counterexamples: first the pairing of the two
+copies' registers, then the condition that a read never meets a stalled
+held register, which needed the heads' fill order and the committed limit,
+and for mutant 9 the occupancy of each class as its readable count plus
+the write in flight. The runs below were made with
+``prove_survivor.sh [-f] -e -k``, fourteen side by side, each on one
+thread, beside the closing run's first phase.
 
-The proofs without a result ran with a limit of 3,600 s. The base proof
-of mutant 9 was past frame 35 after 25 minutes, and the proofs of mutant
-91 stayed at frame 12 (base) and frame 12 (failover), each retrying its
-outputs. Mutants 9 and 108 both hold the gate's enable at 1 in this
-model, so the mutated slices that the base proofs compare are the same;
-the engine ended the one and not the other. ``gate_shut`` (the gate's
-functional enable tied low) shows that the enable reaches the registers
-in this model.
+================================== ========== =============================== =========
+Proof (one clock, lemmas)          Revision   Result                          Time
+================================== ========== =============================== =========
+``part_9_gate_open``               base       PASS, k-induction                16.8 s
+``part_9_gate_open``               failover   PASS, k-induction                16.3 s
+``part_91_held_syndrome``          base       PASS, k-induction                90.1 s
+``part_91_held_syndrome``          failover   PASS, k-induction                11.2 s
+``part_108_queued``                base       PASS, k-induction                18.2 s
+``part_108_queued`` (not drawn)    failover   PASS, k-induction                15.5 s
+``part_14_write_addr_reset``       base       PASS, k-induction               100.8 s
+``part_14_write_addr_reset``       failover   PASS, k-induction                22.5 s
+``top_90_held_code``               base       PASS, k-induction                12.4 s
+``top_90_held_code``               failover   PASS, k-induction               106.7 s
+``pop_inverted`` (bad input)       base       induction fails; FAIL at step    22.2 s
+                                              10 without lemmas, as it must
+``pop_inverted`` (bad input)       failover   the same                         21.4 s
+``gate_shut`` (bad input)          base       induction fails; FAIL without    14.4 s
+                                              lemmas, as it must
+``gate_shut`` (bad input)          failover   the same                         13.5 s
+================================== ========== =============================== =========
 
-``make survivors`` now takes the one-clock proofs of 108 (base) and 9
-(failover) beside the four two-clock proofs, and ``make survivors-fail``
-both bad inputs at one clock beside the two-clock one; the proofs without
-a result stay in ``make survivors-open``.
+``gate_shut`` ties the gate's functional enable low and shows that the
+enable reaches the registers in this model. The failover partition's draw
+numbers another change 108, so the change ``queued`` stuck at 1 is not a
+survivor there; its proof passes as at the base partition.
 
+``make survivors`` now runs the two-clock proofs of 90 and 14 in both
+revisions and the one-clock proofs with lemmas of 9 and 91 in both
+revisions and of 108 at the base partition; ``make survivors-fail`` runs
+``pop_inverted`` at two clocks and ``pop_inverted`` and ``gate_shut`` with
+lemmas. The target ``survivors-open`` is gone, since no proof is open.

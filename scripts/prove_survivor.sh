@@ -2,9 +2,11 @@
 # ----------------------------------------------------------------------
 # prove_survivor.sh    Link slice proved equal to a mutated copy
 # ----------------------------------------------------------------------
-# Usage: prove_survivor.sh [-f] [-e] MUTANT.sed
+# Usage: prove_survivor.sh [-f] [-e [-k]] MUTANT.sed
 # -f takes the failover revision's RTL. -e models the slice's clock gate
-# as a register enable (section "Survivor proofs" of tests/README.rst).
+# as a register enable, and -k first tries k-induction with the lemmas of
+# tests/survivors/lemmas.svh, going on to the proof without them when
+# that does not pass (section "Survivor proofs" of tests/README.rst).
 # Exit 0 when the proof holds, 1 when the two slices can differ, 2 when
 # the proof could not complete.
 set -uo pipefail
@@ -12,10 +14,12 @@ cd "$(dirname "$0")/.."
 
 failover=0
 enable_model=0
-while getopts fe option; do
+lemmas=0
+while getopts fek option; do
   case $option in
     f) failover=1 ;;
     e) enable_model=1 ;;
+    k) lemmas=1 ;;
     *) exit 2 ;;
   esac
 done
@@ -23,7 +27,9 @@ shift $((OPTIND - 1))
 case_file=${1:?usage: prove_survivor.sh [-f] MUTANT.sed}
 
 name=$(basename "$case_file" .sed)
+[ $lemmas -eq 1 ] && [ $enable_model -eq 0 ] && { echo "prove_survivor: -k needs -e"; exit 2; }
 [ $enable_model -eq 1 ] && name=${name}_enable
+[ $lemmas -eq 1 ] && name=${name}_lemmas
 [ $failover -eq 1 ] && name=failover_$name
 build=build/checks/survivors/$name
 rm -rf "$build"
@@ -100,11 +106,49 @@ if [ $enable_model -eq 0 ]; then
 else
   # One clock: every register behind a slice's clock gate becomes a
   # register on clk that loads only while the gate's enable is high
-  cp tests/survivors/proof_queue.sv tests/survivors/icg_enable.sv tests/survivors/proof_top.sv "$build/"
-  (cd "$build" && yosys -q -l flatten.log -p "read_slang $define ${sources}proof_queue.sv icg_enable.sv proof_top.sv --top proof_top; hierarchy -top proof_top; proc; flatten; memory; opt_clean; write_json flat.json") > /dev/null 2>&1 \
-    || { tail -5 "$build/flatten.log"; echo "prove_survivor FAIL: $name, the harness did not elaborate"; exit 2; }
-  python3 scripts/gate_to_enable.py "$build/flat.json" "$build/enabled.json" \
-    || { echo "prove_survivor FAIL: $name, the clock gates could not be made enables"; exit 2; }
+  cp tests/survivors/proof_queue.sv tests/survivors/icg_enable.sv tests/survivors/proof_top.sv \
+     tests/survivors/lemmas.svh "$build/"
+
+  # $1: name of the flat design, $2: further read options
+  flatten_enabled() {
+    (cd "$build" && yosys -q -l "$1.log" -p "read_slang $define $2 ${sources}proof_queue.sv icg_enable.sv proof_top.sv --top proof_top; hierarchy -top proof_top; proc; flatten; memory; opt_clean; write_json $1_flat.json") > /dev/null 2>&1 \
+      || { tail -5 "$build/$1.log"; echo "prove_survivor FAIL: $name, the harness did not elaborate"; exit 2; }
+    python3 scripts/gate_to_enable.py "$build/$1_flat.json" "$build/$1.json" \
+      || { echo "prove_survivor FAIL: $name, the clock gates could not be made enables"; exit 2; }
+  }
+
+  if [ $lemmas -eq 1 ]; then
+    flatten_enabled induction "-D LEMMAS"
+    {
+      echo "[options]"
+      echo "mode prove"
+      echo "depth ${INDUCTION_DEPTH:-4}"
+      echo
+      echo "[engines]"
+      echo "smtbmc yices"
+      echo
+      echo "[script]"
+      echo "read_json induction.json"
+      echo "prep -top proof_top"
+      echo
+      echo "[files]"
+      echo "induction.json $(realpath "$build/induction.json")"
+    } > "$build/induction.sby"
+    timeout "${PROOF_TIMEOUT:-1200}" sby -f -d "$build/induction" "$build/induction.sby" > "$build/induction.log" 2>&1
+    status=$?
+    result=$(grep -Eo 'DONE \((PASS|FAIL|UNKNOWN|ERROR)[^)]*\)' "$build/induction.log" | tail -1)
+    echo "$name: k-induction with the lemmas: ${result:-no result, sby exit $status}"
+    if [[ $result == "DONE (PASS"* ]] && [ $status -eq 0 ]; then
+      echo "prove_survivor PASS: $name, by k-induction with the lemmas"
+      exit 0
+    fi
+    # A lemma that fails or does not close the induction proves nothing,
+    # and the proof without the lemmas decides
+    grep -E 'failed assertion' "$build/induction.log" | head -3
+    echo "$name: the lemmas did not close the proof; proof without them follows"
+  fi
+
+  flatten_enabled enabled ""
   {
     echo "[options]"
     echo "mode prove"

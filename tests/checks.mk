@@ -61,22 +61,23 @@ check-counters-fails:
 # ----------------------------------------------------------------------
 
 # Separate targets, so that make -j runs the proofs side by side. The
-# proofs named _enable model the slice clock gate as a register enable
+# proofs named _lemmas model the slice clock gate as a register enable
+# and try k-induction with tests/survivors/lemmas.svh first
 # (tests/README.rst, section 7).
-SURVIVOR_CASES  := $(CHECK_CASES)/survivors
-SURVIVORS       := top_90_held_code part_14_write_addr_reset
-SURVIVORS_BASE  := part_108_queued_enable
-SURVIVORS_FO    := part_9_gate_open_enable
+SURVIVOR_CASES := $(CHECK_CASES)/survivors
+SURVIVORS      := top_90_held_code part_14_write_addr_reset
+SURVIVORS_K    := part_9_gate_open_lemmas part_91_held_syndrome_lemmas
+SURVIVORS_K_B  := part_108_queued_lemmas
 
 .PHONY: survivors survivors-fail
-survivors: $(addprefix survivor-base-,$(SURVIVORS) $(SURVIVORS_BASE)) \
-  $(addprefix survivor-failover-,$(SURVIVORS) $(SURVIVORS_FO))
+survivors: $(addprefix survivor-base-,$(SURVIVORS) $(SURVIVORS_K) $(SURVIVORS_K_B)) \
+  $(addprefix survivor-failover-,$(SURVIVORS) $(SURVIVORS_K))
 
-survivor-base-%_enable:
-	scripts/prove_survivor.sh -e $(SURVIVOR_CASES)/$*.sed
+survivor-base-%_lemmas:
+	scripts/prove_survivor.sh -e -k $(SURVIVOR_CASES)/$*.sed
 
-survivor-failover-%_enable:
-	scripts/prove_survivor.sh -f -e $(SURVIVOR_CASES)/$*.sed
+survivor-failover-%_lemmas:
+	scripts/prove_survivor.sh -f -e -k $(SURVIVOR_CASES)/$*.sed
 
 survivor-base-%:
 	scripts/prove_survivor.sh $(SURVIVOR_CASES)/$*.sed
@@ -86,10 +87,5 @@ survivor-failover-%:
 
 survivors-fail:
 	@$(call expect_fail,$@ (pop_inverted),scripts/prove_survivor.sh $(SURVIVOR_CASES)/pop_inverted.sed)
-	@$(call expect_fail,$@ (pop_inverted enable),scripts/prove_survivor.sh -e $(SURVIVOR_CASES)/pop_inverted.sed)
-	@$(call expect_fail,$@ (gate_shut enable),scripts/prove_survivor.sh -e $(SURVIVOR_CASES)/gate_shut.sed)
-
-# Proofs that did not end within their limit (tests/README.rst, section 7)
-.PHONY: survivors-open
-survivors-open: survivor-base-part_91_held_syndrome_enable survivor-failover-part_91_held_syndrome_enable \
-  survivor-base-part_9_gate_open_enable
+	@$(call expect_fail,$@ (pop_inverted lemmas),scripts/prove_survivor.sh -e -k $(SURVIVOR_CASES)/pop_inverted.sed)
+	@$(call expect_fail,$@ (gate_shut lemmas),scripts/prove_survivor.sh -e -k $(SURVIVOR_CASES)/gate_shut.sed)

@@ -111,4 +111,8 @@ module proof_top
     end
   end
 
+`ifdef LEMMAS
+`include "lemmas.svh"
+`endif
+
 endmodule
