@@ -149,3 +149,7 @@ revisions and the one-clock proofs with lemmas of 9 and 91 in both
 revisions and of 108 at the base partition; ``make survivors-fail`` runs
 ``pop_inverted`` at two clocks and ``pop_inverted`` and ``gate_shut`` with
 lemmas. The target ``survivors-open`` is gone, since no proof is open.
+
+The landing checks (``bash .ci/run``) passed on commit c79472f, which holds
+these proofs, from a clean clone with an empty HOME, 11 steps in 735 s,
+beside the first phase of the closing run of ``runs/closing-run.rst``.
