@@ -59,6 +59,10 @@ after 1.0 partition                   mcr_part sign-off  +43.3  0        +9.0  -
 after 1.0 failover partition          mcr_part sign-off  +79.1  0        +6.5  --       0   --         after-1.0
 after 1.0 top                         mcr_top  sign-off  +19.0  0        +6.5  --       0   --         after-1.0
 after 1.0 failover top                mcr_top  sign-off  +54.9  0        +8.3  --       0   --         after-1.0
+closing dff91bb partition             mcr_part sign-off  +43.3  0        +9.0  --       0   --         closing-run
+closing dff91bb failover partition    mcr_part sign-off  +79.1  0        +6.5  --       0   --         closing-run
+closing dff91bb top                   mcr_top  sign-off  +19.0  0        +6.5  --       0   --         closing-run
+closing dff91bb failover top          mcr_top  sign-off  +54.9  0        +8.3  --       0   --         closing-run
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
@@ -68,4 +72,5 @@ hand-off read-back (``handoff``) and the proofs of the surviving mutants
 (``survivor-proofs``).
 
 The release runs of every level, which judged no layout stage either, are
-recorded in ``release-1.0``.
+recorded in ``release-1.0``. The closing run of the current design, on
+commit dff91bb, is recorded in ``closing-run``.

@@ -1,0 +1,144 @@
+..
+   ----------------------------------------------------------------------
+   closing-run.rst    Closing run on commit dff91bb
+   ----------------------------------------------------------------------
+
+=============================
+Closing run on commit dff91bb
+=============================
+
+1 Run
+=====
+
+``make signoff`` ran from a clean clone of commit dff91bb, with ``build``
+linked to an empty folder, from 17:33 to 21:23 UTC. It rebuilt every level
+of both revisions from its RTL to GDS, signed each off with the command's
+version 1.6d, one whole run at a time (``--record``), ran the own scripts
+and the own simulation checks, proved the surviving mutants, and built and
+read back the hand-off views of both revisions. The run ended with 21
+steps passed and none failed (exit 0).
+
+Commit dff91bb holds every change since release 1.0: the own checks of
+``runs/after-1.0.rst``, the per-test error counts of the failover bench
+(``runs/failover-bench.rst``, section 7) and the proofs of all five
+surviving mutants (``runs/survivor-proofs.rst``). It changes no RTL,
+constraint, layout script or sign-off configuration since release 1.0.
+Two earlier starts of this run, on commits cf13c2b and e62e2b1, were
+stopped after 36 and 8 minutes, to take in the proofs of mutants 9, 91 and
+108. The commits after dff91bb change tool notes and
+records only.
+
+The landing checks (``bash .ci/run``, from a clean clone of commit c79472f
+with an empty HOME) ran beside this run's first phase and passed, 11
+steps in 735 s.
+
+The phases ended at the times below (UTC).
+
+===== ============================================== ===============
+Phase Steps                                          Ended
+===== ============================================== ===============
+1     base floorplan, failover bench, simulation     18:07
+      checks, survivor proofs
+2     both partitions' layouts                       18:09
+3     both tops' layouts, base partition's sign-off  18:21
+4     failover partition's sign-off, base own        18:41
+      scripts, hand-off views and read-back
+5     base top's sign-off, failover own scripts      19:44
+6     failover top's sign-off, base top's own drop,  21:07
+      well and channel checks
+7     failover top's own drop and well checks        21:23
+===== ============================================== ===============
+
+2 Verdicts
+==========
+
+The verdict of each step is given in the table below.
+
+============================= ============================================
+Step                          Result
+============================= ============================================
+layouts, both revisions       all four levels routed to GDS
+mcr_part                      SIGNOFF PASS, 29 checks
+mcr_part-failover             SIGNOFF PASS, 29 checks
+mcr_top                       SIGNOFF OPEN, 27 checks pass, open: ir, lvs
+mcr_top-failover              SIGNOFF OPEN, 27 checks pass, open: ir, lvs;
+                              levels passes
+own scripts, base             pass
+own scripts, failover         pass
+own simulation checks         pass, each bad case failing as it must
+survivor proofs               pass: 90 and 14 at two clocks, 9, 91 and 108
+                              at one clock with lemmas, both revisions
+                              where drawn; three bad cases fail as they must
+failover bench                pass, nine runs
+channels                      pass, 10.044 um against 12 um
+own top drop, both tops       pass (pin-strap feed and bump plan)
+own well count, both tops     pass, every n-well tapped
+hand-off views and read-back  pass, 144 items, 0 failed; both bad cases
+                              (a renamed pin, a fast view beside the slow
+                              corner) failed as they must
+============================= ============================================
+
+The tops' two open items stand in ``signoff/pending`` as faults of the
+command, and were tried again in this run with the figures of release 1.0.
+Its ir check read 3.97% on VDD and 4.48% on VSS at the base top, and 4.00%
+and 4.52% at the failover top, against 2.0%, with the worst node at the
+point where it feeds a partition's current. Its lvs check reported 1,964
+n-wells without a tap at the base top and 2,032 at the failover top, every
+place listed on u_part1's centre line, while the own count found every one
+of each merged GDS's 4,394 n-wells tapped. The verdict lines of the four
+runs, and the open items of the tops (cut at 100 characters), are given
+below.
+
+.. code-block:: text
+
+   SIGNOFF PASS mcr_part: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mcr_part-failover: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mcr_top (not signed off): 27 passed; open: ir, lvs; not applicable: frozen, antenna,
+     rebuilt, faults, record
+           fail wells: 1964 n-wells reach no tap (fill every row): 448.146,246.78 um, 448.146,241.38 um
+           fail drop/VDD: 3.9704 % (at most 2), 27.8 mV at u_part1 (448.146, 264.687) [open: tool: ...
+           fail drop/VSS: 4.4813 % (at most 2), 31.4 mV at u_part2 (147.474, 33.507) [open: tool: ...
+   SIGNOFF OPEN mcr_top-failover (not signed off): 27 passed; open: ir, lvs; not applicable: frozen,
+     antenna, rebuilt, faults, record
+           fail wells: 2032 n-wells reach no tap (fill every row): 448.146,246.78 um, 448.146,241.38 um
+           fail drop/VDD: 4.0003 % (at most 2), 28 mV at u_part1 (448.146, 264.687) [open: tool: ...
+           fail drop/VSS: 4.5151 % (at most 2), 31.6 mV at u_part2 (147.474, 33.507) [open: tool: ...
+
+The own stand-ins read, at the base top, 0.735% on VDD and 0.982% on VSS
+over the pin straps (1.123% and 1.334% with the partition's own drop) and
+0.802% and 1.075% over the bump plan, and both bad cases (one M7 strap in
+four, a limit of 0.1%) failed as they must. At the failover top they read 1.131% and 1.115% over
+the pin straps (1.613% and 1.668% with the partition's own) and 1.273% and
+1.210% over the bump plan. The own count found 0 of 4,394 n-wells without
+a tap at each top.
+
+3 Figures
+=========
+
+The main figures of both revisions are given in the table below, in ps
+unless a unit is named. Every figure equals that of the closing run of release 1.0
+(``runs/release-1.0.rst``, section 3), and the sign-off runs' ``--record``
+wrote ``runs/signoff.csv`` again with the content it already had.
+
+================================== =============== ===============
+Figure                             Base            Failover
+================================== =============== ===============
+partition setup at SS              +43.3           +79.1
+partition hold                     +9.0            +6.5
+partition mutants, all / control   28/30, 18/20    28/30, 19/20
+top setup at SS                    +19.0           +54.9
+top hold                           +6.5            +8.3
+top mutants, all / control         30/30, 19/20    30/30, 19/20
+top drop (own, pin straps)         0.735% / 0.982% 1.131% / 1.115%
+flat setup at SS, clk              +31.6           +74.9
+flat hold at FF                    +7.3            +7.0
+clk insertion / skew (flat)        431.8 / 46.9    441.1 / 52.9
+ring_clk insertion / skew (flat)   331.4 / 40.8    308.2 / 36.0
+idle over full load, SS / TT       12.49% / 9.72%  14.12% / 10.86%
+SLVT share, all cells              0.76%           1.63%
+scan chains, order and capture     41 of 41        41 of 41
+================================== =============== ===============
+
+The flat figures come from the own flat timing, whose timer reads setup
+about 8 ps below OpenSTA's. The partitions' mutant runs each named one
+further mutant proved equivalent by the command itself.
