@@ -25,6 +25,9 @@ partition selects. The patched RTL passed all 14 runs of the failover bench
 (``make rev2-bench``), the two failover runs included. The current failover
 bench has no run that cuts a refused write with a core reset, so the new
 rule is covered by the crossing check and by reading, not yet by a test.
+(The directed test came later, ``test=refusal_reset``: it failed on the
+patch before the fix and passes after it, ``runs/failover-bench.rst``,
+section 3.)
 
 2 Copy port balance at the failover top
 =======================================

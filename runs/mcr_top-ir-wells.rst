@@ -105,7 +105,10 @@ it is. A VSS bump column nearer the west edge, or wider M8 and M9 straps
 along the die's edges, would be the next step. The bad input with one M7
 strap in four did not fail as a drop: the analysis stopped on the via
 stubs left on the removed straps (PSM-0069, exit 2), so that case must
-still be mended. The low-limit case was started and not yet read.
+still be mended. The low-limit case was started and not yet read. (Later the
+strap case was mended and the grid strengthened, ``runs/mcr_top-ir.rst``,
+sections 2 and 3, and both bad cases are seen to fail in the closing run,
+``runs/closing-run.rst``, section 2.)
 
 3 N-wells
 =========
