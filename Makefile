@@ -76,11 +76,19 @@ CI_CHECK := -j 7 --out $(BUILD)/ci
 # $(call ci_step,NAME,COMMAND)
 ci_step = if $(2); then echo "PASS $(1)" >> $(CI_LOG); else echo "FAIL $(1)" >> $(CI_LOG); fi
 
-.PHONY: ci ci-layout ci-early ci-own
+# Every step starts at once. The failover partition's function check is the
+# longest chain (two builds of its bench, each one large compile, then the
+# mutant runs), so it runs at normal priority on the most threads, the top's
+# at a lower one, and the rest, which have time to spare, at the lowest.
+# The priorities change only which check the cores serve first, not what
+# any check runs.
+CI_NICE_TOP  := nice -n 5
+CI_NICE_REST := nice -n 10
+
+.PHONY: ci ci-layout ci-early ci-own ci-rest
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
-	-@$(MAKE) --no-print-directory -j 4 ci-function-top ci-function-part ci-function-failover ci-survivors
-	-@$(MAKE) --no-print-directory ci-layout ci-early ci-own
+	-@$(MAKE) --no-print-directory -j 5 ci-function-failover ci-function-top ci-function-part ci-survivors ci-rest
 	@cat $(CI_LOG)
 	@echo "$$(grep -c '^PASS' $(CI_LOG)) passed, $$(grep -c '^FAIL' $(CI_LOG)) failed"
 	@! grep -q '^FAIL' $(CI_LOG)
@@ -90,23 +98,27 @@ ci:
 TOP_FUNCTION  := lock,design,bench,coverage,mutants
 PART_FUNCTION := lock,design,coverage,mutants
 
-# The two levels run side by side, each on half the machine
+# The function checks of both levels, each on seven threads
 .PHONY: ci-function-top ci-function-part
 ci-function-top:
-	@$(call ci_step,signoff-top-function,signoff run signoff/mcr_top.toml --only $(TOP_FUNCTION) $(CI_CHECK)/top)
+	@$(call ci_step,signoff-top-function,$(CI_NICE_TOP) signoff run signoff/mcr_top.toml --only $(TOP_FUNCTION) $(CI_CHECK)/top)
 
 ci-function-part:
-	@$(call ci_step,signoff-part-function,signoff run signoff/mcr_part.toml --only $(PART_FUNCTION) $(CI_CHECK)/part)
+	@$(call ci_step,signoff-part-function,$(CI_NICE_REST) signoff run signoff/mcr_part.toml --only $(PART_FUNCTION) $(CI_CHECK)/part)
 
-# The failover partition's patch, design, bench and mutants, beside the two
-# levels on a smaller share
+# The failover partition's patch, design, bench and mutants
 FAILOVER_FUNCTION := design,bench,mutants
 
 .PHONY: ci-function-failover
 ci-function-failover:
 	@$(call ci_step,failover-patch,$(MAKE) --no-print-directory rev2-bench-copy > $(BUILD)/ci/failover-patch.log)
 	@$(call ci_step,signoff-failover-function,signoff run signoff/mcr_part.toml -D variant=failover \
-	  --only $(FAILOVER_FUNCTION) -j 4 --out $(BUILD)/ci/part-failover)
+	  --only $(FAILOVER_FUNCTION) -j 8 --out $(BUILD)/ci/part-failover)
+
+# Layout, early checks and own simulation checks, one after another, beside
+# the function checks
+ci-rest:
+	-@$(CI_NICE_REST) $(MAKE) --no-print-directory -j 1 ci-layout ci-early ci-own
 
 # The partition through global placement, its gates and the equivalence run
 ci-layout:
@@ -135,7 +147,7 @@ ci-early:
 # Proofs of the surviving mutants, beside the function checks
 .PHONY: ci-survivors
 ci-survivors:
-	@$(call ci_step,survivor-proofs,$(MAKE) --no-print-directory -f tests/checks.mk -j 6 survivors survivors-fail)
+	@$(call ci_step,survivor-proofs,$(CI_NICE_REST) $(MAKE) --no-print-directory -f tests/checks.mk -j 6 survivors survivors-fail)
 
 # Own simulation checks, each with its failing case
 ci-own:
