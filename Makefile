@@ -76,14 +76,14 @@ CI_CHECK := -j 7 --out $(BUILD)/ci
 # $(call ci_step,NAME,COMMAND)
 ci_step = if $(2); then echo "PASS $(1)" >> $(CI_LOG); else echo "FAIL $(1)" >> $(CI_LOG); fi
 
-# Every step starts at once. The failover partition's function check is the
-# longest chain (two builds of its bench, each one large compile, then the
-# mutant runs), so it runs at normal priority on the most threads, the top's
-# at a lower one, and the rest, which have time to spare, at the lowest.
-# The priorities change only which check the cores serve first, not what
-# any check runs.
-CI_NICE_TOP  := nice -n 5
-CI_NICE_REST := nice -n 10
+# Every step starts at once. The function checks of the top and of the
+# failover partition are the longest chains (a build of the bench, then one
+# large compile of the mutant bench and the mutant runs), so they run at
+# normal priority, the survivor proofs a step lower (each has a time limit),
+# and the rest, which have time to spare, at the lowest. The priorities
+# change only which check the cores serve first, not what any check runs.
+CI_NICE_PROOFS := nice -n 5
+CI_NICE_REST   := nice -n 10
 
 .PHONY: ci ci-layout ci-early ci-own ci-rest
 ci:
@@ -101,7 +101,7 @@ PART_FUNCTION := lock,design,coverage,mutants
 # The function checks of both levels, each on seven threads
 .PHONY: ci-function-top ci-function-part
 ci-function-top:
-	@$(call ci_step,signoff-top-function,$(CI_NICE_TOP) signoff run signoff/mcr_top.toml --only $(TOP_FUNCTION) $(CI_CHECK)/top)
+	@$(call ci_step,signoff-top-function,signoff run signoff/mcr_top.toml --only $(TOP_FUNCTION) $(CI_CHECK)/top)
 
 ci-function-part:
 	@$(call ci_step,signoff-part-function,$(CI_NICE_REST) signoff run signoff/mcr_part.toml --only $(PART_FUNCTION) $(CI_CHECK)/part)
@@ -147,7 +147,7 @@ ci-early:
 # Proofs of the surviving mutants, beside the function checks
 .PHONY: ci-survivors
 ci-survivors:
-	@$(call ci_step,survivor-proofs,$(CI_NICE_REST) $(MAKE) --no-print-directory -f tests/checks.mk -j 6 survivors survivors-fail)
+	@$(call ci_step,survivor-proofs,$(CI_NICE_PROOFS) $(MAKE) --no-print-directory -f tests/checks.mk -j 6 survivors survivors-fail)
 
 # Own simulation checks, each with its failing case
 ci-own:
