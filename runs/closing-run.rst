@@ -25,8 +25,9 @@ surviving mutants (``runs/survivor-proofs.rst``). It changes no RTL,
 constraint, layout script or sign-off configuration since release 1.0.
 Two earlier starts of this run, on commits cf13c2b and e62e2b1, were
 stopped after 36 and 8 minutes, to take in the proofs of mutants 9, 91 and
-108. The commits after dff91bb change tool notes and
-records only.
+108. The commits after dff91bb change tool notes, records,
+the README and the order of the landing checks (section 5), none of which
+a layout or sign-off run reads.
 
 The landing checks (``bash .ci/run``, from a clean clone of commit c79472f
 with an empty HOME) ran beside this run's first phase and passed, 11
@@ -142,3 +143,101 @@ scan chains, order and capture     41 of 41        41 of 41
 The flat figures come from the own flat timing, whose timer reads setup
 about 8 ps below OpenSTA's. The partitions' mutant runs each named one
 further mutant proved equivalent by the command itself.
+
+4 Repeat on a replaced build host
+=================================
+
+The build host was replaced after this run, and the new one is slower:
+the failover partition's sign-off run took 2,406 s there against 1,342 s
+in the release run, and the whole run's first phase 64 minutes against
+34. To show that the committed files rebuild every result on it, ``make
+signoff`` was run again from a clean clone of commit fe1eaad, which
+changes only records and the README since dff91bb, with ``build`` linked
+to an empty folder, from 22:00 UTC. Its phases ended at the times below.
+
+===== ============================================== ===============
+Phase Steps                                          Ended
+===== ============================================== ===============
+1     base floorplan, failover bench, simulation     23:04
+      checks, survivor proofs
+2     both partitions' layouts                       23:06
+3     both tops' layouts, base partition's sign-off  23:27
+4     failover partition's sign-off, base own        00:08
+      scripts, hand-off views and read-back
+5     base top's sign-off, failover own scripts      02:11
+6     failover top's sign-off, base top's own drop,  see below
+      well and channel checks
+7     failover top's own drop and well checks        see below
+===== ============================================== ===============
+
+Phase 6 began at 02:11. The four runs of the landing checks in section 5
+ran beside phases 1 and 5, which took longer for it.
+
+Most of the first phase went to one compile: the failover bench's main
+process becomes a single C++ function of 26 MB (every task call inlined),
+which took 62 minutes at ``-O1`` on the new host.
+
+The steps of phases 1 to 5 and the channel check passed (16 steps), and
+every figure that they give equals the figure of section 3:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcr_part: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mcr_part-failover: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mcr_top (not signed off): 27 passed; open: ir, lvs; not applicable: frozen, antenna,
+     rebuilt, faults, record
+           fail wells: 1964 n-wells reach no tap (fill every row): 448.146,246.78 um, 448.146,241.38 um
+           fail drop/VDD: 3.9704 % (at most 2), 27.8 mV at u_part1 (448.146, 264.687) [open: tool: ...
+           fail drop/VSS: 4.4813 % (at most 2), 31.4 mV at u_part2 (147.474, 33.507) [open: tool: ...
+
+The sign-off figures read back from the runs' reports: partition setup
++43.3 ps and hold +9.0 ps, 93.3% of mutants and 90% of control mutants
+caught; failover partition +79.1 ps and +6.5 ps, 93.3% and 95%; base top
++19.0 ps and +6.5 ps, 100% and 95%. The own scripts gave flat setup
++31.57 ps and +74.86 ps, flat hold +7.30 ps and +7.05 ps, clk insertion
+431.8 ps and 441.1 ps with skew 46.9 ps and 52.9 ps, idle power 12.49% and
+14.12% at SS (9.72% and 10.86% at TT), SLVT 0.76% and 1.63%, and 41 of 41
+chains in order with their capture cycles, base and failover in turn. The
+hand-off read-back passed 144 items with none failed, and both of its bad
+cases failed as they must; the survivor proofs passed nine proofs and
+their three bad cases failed as they must. The sign-off runs' ``--record``
+left ``runs/signoff.csv`` as it was.
+
+The failover top's sign-off run (phase 6, from 02:11) and the own drop and
+well checks of both tops (phases 6 and 7) were still running when this
+record was written, at 02:35 UTC, so the repeat does not cover them here;
+their figures are those of section 3 alone.
+
+5 Landing checks on the replaced host
+=====================================
+
+The landing checks (``bash .ci/run``, clean clone, empty HOME) passed on
+the new host each time, 11 steps of 11, but the old order of two stages
+(the function checks and proofs side by side, then layout, early checks
+and own checks) took longer than the 20 minutes allowed. The failover
+partition's function check was the longest chain: two builds of the
+bench above, each one large compile (7.7 and 12.4 minutes side by side
+with the rest), then the mutant runs on four threads. The Makefile now
+starts every step at once, runs the failover partition's check on eight
+threads, and gives the other steps lower priorities (see the ``ci``
+target's comment). The times were as below, each beside part of the
+repeat run of section 4.
+
+=========== ======================================== =========== ======
+Commit      Order                                    Beside      Time
+=========== ======================================== =========== ======
+d0e8a94     two stages                               its phase 1 1,637 s
+f989d6a     two stages                               base top's  1,592 s
+                                                     sign-off
+b63f007     all at once; failover on 8 threads;      base top's  1,088 s
+            top at nice 5, rest at nice 10           sign-off
+b770433     all at once; failover and top at normal  base top's  942 s
+            priority, proofs at nice 5, rest at 10   sign-off
+=========== ======================================== =========== ======
+
+The base top's sign-off ran on four threads of the fifteen. At nice 10 the
+longest survivor proof (mutant 90 at the failover top, two clocks) took
+18 minutes of its 20-minute limit, which is why the proofs now run at
+nice 5; there the longest (mutant 90 at the base top) took 881 s, 485 s
+of processor time. The landing checks have not been timed alone on this
+host.

@@ -63,6 +63,9 @@ closing dff91bb partition             mcr_part sign-off  +43.3  0        +9.0  -
 closing dff91bb failover partition    mcr_part sign-off  +79.1  0        +6.5  --       0   --         closing-run
 closing dff91bb top                   mcr_top  sign-off  +19.0  0        +6.5  --       0   --         closing-run
 closing dff91bb failover top          mcr_top  sign-off  +54.9  0        +8.3  --       0   --         closing-run
+repeat fe1eaad partition             mcr_part sign-off  +43.3  0        +9.0  --       0   --         closing-run
+repeat fe1eaad failover partition    mcr_part sign-off  +79.1  0        +6.5  --       0   --         closing-run
+repeat fe1eaad top                   mcr_top  sign-off  +19.0  0        +6.5  --       0   --         closing-run
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
@@ -73,4 +76,5 @@ hand-off read-back (``handoff``) and the proofs of the surviving mutants
 
 The release runs of every level, which judged no layout stage either, are
 recorded in ``release-1.0``. The closing run of the current design, on
-commit dff91bb, is recorded in ``closing-run``.
+commit dff91bb, is recorded in ``closing-run``, with its repeat on commit
+fe1eaad on a replaced build host (section 4 there).
