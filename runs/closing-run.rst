@@ -165,9 +165,9 @@ Phase Steps                                          Ended
 4     failover partition's sign-off, base own        00:08
       scripts, hand-off views and read-back
 5     base top's sign-off, failover own scripts      02:11
-6     failover top's sign-off, base top's own drop,  see below
+6     failover top's sign-off, base top's own drop,  stopped 03:36
       well and channel checks
-7     failover top's own drop and well checks        see below
+7     failover top's own drop and well checks        not started
 ===== ============================================== ===============
 
 Phase 6 began at 02:11. The four runs of the landing checks in section 5
@@ -177,8 +177,8 @@ Most of the first phase went to one compile: the failover bench's main
 process becomes a single C++ function of 26 MB (every task call inlined),
 which took 62 minutes at ``-O1`` on the new host.
 
-The steps of phases 1 to 5 and the channel check passed (16 steps), and
-every figure that they give equals the figure of section 3:
+The steps of phases 1 to 5 and the base top's channel check passed (16
+steps), and every figure that they give equals the figure of section 3:
 
 .. code-block:: text
 
@@ -203,10 +203,21 @@ cases failed as they must; the survivor proofs passed nine proofs and
 their three bad cases failed as they must. The sign-off runs' ``--record``
 left ``runs/signoff.csv`` as it was.
 
-The failover top's sign-off run (phase 6, from 02:11) and the own drop and
-well checks of both tops (phases 6 and 7) were still running when this
-record was written, at 02:35 UTC, so the repeat does not cover them here;
-their figures are those of section 3 alone.
+In phase 6 the base top's own checks passed with the figures of section
+3: 0.735% on VDD and 0.982% on VSS over the pin straps (1.123% and 1.334%
+with the partition's own drop), 0.802% and 1.075% over the bump plan, both
+bad cases failing as they must, and 0 of 4,394 n-wells without a tap.
+
+The failover top's sign-off run was stopped at 03:36 UTC, unfinished, so
+that the session could end between runs: it had passed 23 checks (lock,
+size, structure, design, placement, crossings, equiv, grid, rtl, power,
+parasitics, electrical, slack, corners, macros, clocks, exceptions,
+constrained, sdc, coverage, bench, routing, gatesim) and left ir and lvs
+open, as in section 3, with mutants and drc not yet ended. Its worst hold
+path at FF read +8.3 ps in its report. Phase 7 (the failover top's own
+drop and well checks) did not start. So the repeat does not cover the
+failover top's verdict, mutants, drc, own drop or well count; those
+figures are those of section 3 alone.
 
 5 Landing checks on the replaced host
 =====================================
