@@ -244,11 +244,14 @@ b63f007     all at once; failover on 8 threads;      base top's  1,088 s
             top at nice 5, rest at nice 10           sign-off
 b770433     all at once; failover and top at normal  base top's  942 s
             priority, proofs at nice 5, rest at 10   sign-off
+b271ed1     as b770433                               nothing     842 s
 =========== ======================================== =========== ======
 
 The base top's sign-off ran on four threads of the fifteen. At nice 10 the
 longest survivor proof (mutant 90 at the failover top, two clocks) took
 18 minutes of its 20-minute limit, which is why the proofs now run at
 nice 5; there the longest (mutant 90 at the base top) took 881 s, 485 s
-of processor time. The landing checks have not been timed alone on this
-host.
+of processor time. On commit b271ed1, which changes only records since
+b770433, the landing checks were then timed alone on this host, from a
+clean clone with an empty HOME and nothing else running: 11 steps of 11
+passed in 842 s (14 minutes 2 seconds), with 10,438 s of processor time.
