@@ -167,14 +167,16 @@ software relies on.
      - The top's IR run loads no current at the four partitions, because
        their abstracts carry no power, so the top's figure is far too low.
      - serious
-     - Each partition is loaded with its own run's measured power (47.81 mW,
-       cells and 16 queue macros). The sign-off command does so, but takes
-       that current in at one node at the partition's centre and reads 6.3%.
-       An own drop check that spreads it along the partition's M6 straps and
-       feeds the grid from M9 bumps reads 1.21% on VDD and 2.02% on VSS
-       against 2.0%. Open.
-     - signoff IR check of mcr_top and the own drop check (make ir-top),
-       both open
+     - Each partition is loaded with its own run's measured power (cells
+       and 16 queue macros). The sign-off command does so, but takes that
+       current in at one node at the partition's centre and reads 3.97% on
+       VDD and 4.48% on VSS at the base top, which stands open as a fault
+       of the command. An own drop check that spreads the current along the
+       partition's M6 straps reads 0.735% on VDD and 0.982% on VSS at the
+       base top over the M9 pin straps, and 0.802% and 1.075% over the bump
+       plan, against 2.0%, with M8 and M9 every 10.8 um.
+     - signoff IR check of mcr_top (open, fault of the command) and the own
+       drop check (make ir-top and make ir-top-bumps), passing
    * - DR-15
      - The clock insertion estimate contradicted the plan's own wire delays:
        from the port to the farthest partition pin is 385 to 530 um, more
@@ -183,7 +185,8 @@ software relies on.
      - ``clk`` enters on the north edge at the centre line, with a buffered
        trunk on upper metal. The routed trunk reaches the partition pins in
        157 ps at SS, the partitions add 211 ps, and the flat timing reads
-       434 ps of insertion at most and 47 ps of skew.
+       431.8 ps of insertion and 46.9 ps of skew at the base top (441.1 ps
+       and 52.9 ps at the failover top) against 595 ps and 100 ps.
      - timing of the top's trunk after its clock tree, and the own flat
        timing script
    * - DR-16

@@ -47,8 +47,9 @@ The SDC files are written by the router from the project's constraints on
 the final layout, read as sign-off reads them: with the clock tree built and
 ``scan_en`` and ``test_mode`` held by case analysis (0 in ``func``, 1 in
 ``shift``). The project's constraints find the register nearest the mean
-clock arrival with a helper script. The written files name that register as
-the reference pin of every port delay, so they need no helper. Times are in
+clock arrival with a support procedure. The written files name that
+register as the reference pin of every port delay, so they need no
+procedure of their own. Times are in
 ps and capacitances in fF.
 
 2 Estimates

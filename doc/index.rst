@@ -19,4 +19,6 @@ Sambar-MCR specification       design, pipeline, ring, clocks, resets, scan,
 Sambar-MCR interface           ports, registers and ordering rules
 Sambar-MCR design review       review findings, their fixes and their tests
 Sambar-MCR integration notes   what the chip must provide, and the hand-off
+Sambar-MCR hand-off views      the hand-off views, how they were written and
+                               read back, and which rest on estimates
 ============================== ==================================================

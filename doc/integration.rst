@@ -42,8 +42,10 @@ during every reset.
 =================================== ========= ======================================
 Figure (SS, ``clk``)                Value     Run
 =================================== ========= ======================================
-insertion, all registers (flat)     430 ps    own flat timing on the final netlists
-skew, all registers (flat)          47 ps     own flat timing on the final netlists
+insertion, all registers (flat)     431.8 ps  own flat timing on the final netlists
+skew, all registers (flat)          46.9 ps   own flat timing on the final netlists
+insertion, failover revision        441.1 ps  own flat timing on the final netlists
+skew, failover revision             52.9 ps   own flat timing on the final netlists
 trunk, port to partition pins       157.5 ps  top tree stage (``build/mcr_top``,
                                               mean of the four ``clk`` pins)
 partition, pin to its registers     211.3 ps  partition finish stage (mean over
@@ -76,8 +78,9 @@ ring_rst_n      4 ``ring_clk`` cycles                 ring frames from the fifth
 Either reset may be applied alone, in traffic, and the two may be released in
 either order. A core reset loses the cells in flight and keeps the group
 table. A ring reset loses the frame in flight and leaves cell traffic running.
-A ring frame that reaches a node in the first four ``ring_clk`` cycles after
-``rst_n`` rises may be answered with the error flag.
+A ring frame that reaches a node less than four ``ring_clk`` cycles plus
+eight ``clk`` cycles after ``rst_n`` rises may be answered with the error
+flag, and is then not performed.
 
 4 Port timing
 =============
@@ -148,8 +151,8 @@ The hand-off consists of the views below, for each revision and each level
 (``mcr_top`` and ``mcr_part``), built by ``make handoff`` into
 ``build/handoff/base`` and ``build/handoff/failover``. Both revisions have the
 same outline and pins, and each has its own timing views. The files, how
-they were written and how they were read back are described in the
-Sambar-MCR hand-off notes.
+they were written and how they were read back are described in
+Sambar-MCR hand-off views.
 
 ================ ==============================================================
 View             Contents
@@ -225,9 +228,10 @@ The static drop limit of 3% per rail is shared as 2.0% in the top level and
 1.0% in each partition, so the chip's own drop to the block's mesh is outside
 that figure. The macro powers assumed are 1.2 mW for each of the 64 queue
 macros and 2.5 mW for each of the 4 table macros, 86.8 mW in all, before the
-standard cells. The measured full-load and idle powers are recorded in the
-run table. Idle power (clock running, no traffic, ring quiet) is at most 15%
-of full load.
+standard cells. Idle power (clock running, no traffic, ring quiet) is at
+most 15% of full load, and the closing run measured 12.49% in the base
+revision and 14.12% in the failover revision at the slow corner, for the
+whole block (``runs/closing-run.rst``).
 
 8 Known limits
 ==============

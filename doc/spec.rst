@@ -574,7 +574,7 @@ all four partitions, by the flat timing script.
 
 The top times a partition through its Liberty view and derates those arcs by
 5% again. A partition must therefore meet its copy output budget with about
-25 ps in hand, or the 60 ps between its budget and the top's port is not
+30 ps in hand, or the 60 ps between its budget and the top's port is not
 enough for the port buffer.
 
 10 Timing budget
@@ -660,7 +660,7 @@ Level       Layer        Straps                                    Pins
 mcr_part    M5, M6       every 5.4 um                              M6 straps
 mcr_top     M7           every 10.8 um, landing on the partitions'
                          M6 straps and the table macros' M4
-mcr_top     M8, M9       every 21.6 um, 1.6 um wide                M9 straps
+mcr_top     M8, M9       every 10.8 um a rail, 1.6 um wide         M9 straps
 =========== ============ ========================================= ==============
 
 The static drop limit of 3% per rail is shared between the levels, because
@@ -676,9 +676,10 @@ mcr_top              2.0%         4 x 2.5 mW (2048x39 table)
 A partition's figure is taken from its own run at full load (the workload's
 activity). The partitions' abstracts carry no power, so at the top each
 partition's supply pins are loaded with that partition's own measured
-full-load power, cells and macros together. The kit gives M8 and M9 no
-resistance, so the top's figure covers M7 and below, and the M8 and M9 mesh is
-sized by rule.
+full-load power, cells and macros together. The top's figure takes M8 and
+M9 at 0.401 ohm a square, as the sign-off command does, and the M8 and M9
+pitch was halved from 21.6 um to 10.8 um so that the bump-fed estimate of
+the integration notes meets the top's share with margin.
 
 12 Targets and their measurement
 ================================
@@ -744,7 +745,7 @@ accept-to-write count stays at 7 cycles. The delay between the status mux and
 the remap is five cycles (the partition's status register, the top's status
 and head status registers, the issue register and the partition's input
 register). The final partition must stay at or below 55% utilisation, counted
-as in section 9 on the synthesized netlist, and meet every target of
+as in section 8.1 on the synthesized netlist, and meet every target of
 section 12.
 
 13.1 Failover test plan

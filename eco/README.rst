@@ -12,8 +12,8 @@ Failover revision (rev2)
 
 The failover revision changes only the partition RTL. It is kept as a patch,
 ``failover.patch``, on the frozen ``rtl/``, so that the base revision still
-rebuilds unchanged. The patch touches ``mcr_part.sv``, ``mcr_link_slice.sv``
-and ``mcr_link_regs.sv``. The top level, the partition's ports and its
+rebuilds unchanged. The patch touches ``mcr_part.sv``, ``mcr_link_slice.sv``,
+``mcr_link_regs.sv`` and ``mcr_ring_node.sv``. The top level, the partition's ports and its
 outline are not changed.
 
 Each link has a FAILOVER register (offset 0x8, down flag in bit 0, backup
@@ -137,22 +137,25 @@ The copy_ready hold arcs of the failover views are about 10 ps larger than
 the base's and the setup arcs smaller, as the table below gives (slow
 corner, clock slew 50 ps, data slew 12 ps, worst of rise and fall).
 
-=========================== ========= ========= ========= =========
+=========================== ========= ========== ========= =========
 Partition views             setup max setup mean hold max  hold mean
-=========================== ========= ========= ========= =========
-base                        212.8 ps  175.2 ps  142.2 ps  122.8 ps
-failover, first layout      188.2 ps  169.8 ps  152.5 ps  133.5 ps
-failover, current layout    177.7 ps  163.4 ps  150.2 ps  134.1 ps
-=========================== ========= ========= ========= =========
+=========================== ========= ========== ========= =========
+base                        212.8 ps  175.2 ps   142.2 ps  122.8 ps
+failover, first layout      188.2 ps  169.8 ps   152.5 ps  133.5 ps
+failover, refusal fix       177.7 ps  163.4 ps   150.2 ps  134.1 ps
+=========================== ========= ========== ========= =========
 
 The first failover top was laid out with its registers clocked 20 ps later
 (a copy port lead of 20 ps), which cost its copy_ready setup paths that
 margin and left setup at +2.3 ps. The lead is removed. Laid out with the
-base's balance against the current failover views, the top has setup
-+35.6 ps (on ``copy_ready[21]``) and hold +8.4 ps, against +20.5 ps and
-+7.1 ps at the base top. These figures come from the narrowed sign-off run
-in ``build/h2/top`` and are recorded in ``runs/failover-fixes.rst``. The
-deeper slice trees themselves are not changed, because the partition's
+base's balance against the failover views of the refusal fix, the top had
+setup +35.6 ps (on ``copy_ready[21]``) and hold +8.4 ps, against +20.5 ps
+and +7.1 ps at the base top then, in a narrowed sign-off run
+(``runs/failover-fixes.rst``). In the closing run, on the layouts with the
+gated flag delay line and the strengthened top grid, the failover top has
+setup +54.9 ps and hold +8.3 ps, against +19.0 ps and +6.5 ps at the base
+top (``runs/closing-run.rst``). The deeper slice trees themselves are not
+changed, because the partition's
 clock tree is built by the base's own scripts and settings, which the
 revision keeps.
 

@@ -10,8 +10,8 @@ Checks added after release 1.0, and clean run
 1 Changes
 =========
 
-The commits after release 1.0 (cb48c28) change no RTL, bench, constraint,
-layout script or sign-off configuration. They add three own checks, each
+The commits from release 1.0 (cb48c28) to 6d09c5a change no RTL, bench,
+constraint, layout script or sign-off configuration. They add three own checks, each
 seen to fail on a bad input:
 
 * ``check-counters`` (commit 05ccd45): every 16-bit counter of a link and

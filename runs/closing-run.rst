@@ -141,18 +141,18 @@ scan chains, order and capture     41 of 41        41 of 41
 ================================== =============== ===============
 
 The flat figures come from the own flat timing, whose timer reads setup
-about 8 ps below OpenSTA's. The partitions' mutant runs each named one
+8 to 10 ps below OpenSTA's. The partitions' mutant runs each named one
 further mutant proved equivalent by the command itself.
 
 4 Repeat on a replaced build host
 =================================
 
 The build host was replaced after this run, and the new one is slower:
-the failover partition's sign-off run took 2,406 s there against 1,342 s
+the failover partition's mutants check took 2,406 s there against 1,342 s
 in the release run, and the whole run's first phase 64 minutes against
 34. To show that the committed files rebuild every result on it, ``make
 signoff`` was run again from a clean clone of commit fe1eaad, which
-changes only records and the README since dff91bb, with ``build`` linked
+changes only records, tool notes and the README since dff91bb, with ``build`` linked
 to an empty folder, from 22:00 UTC. Its phases ended at the times below.
 
 ===== ============================================== ===============
@@ -193,7 +193,12 @@ steps), and every figure that they give equals the figure of section 3:
 The sign-off figures read back from the runs' reports: partition setup
 +43.3 ps and hold +9.0 ps, 93.3% of mutants and 90% of control mutants
 caught; failover partition +79.1 ps and +6.5 ps, 93.3% and 95%; base top
-+19.0 ps and +6.5 ps, 100% and 95%. The own scripts gave flat setup
++19.0 ps and +6.5 ps, 100% and 95%. The partitions' drop read 0.389%
+on VDD and 0.353% on VSS (0.481% and 0.553% in the failover revision),
+the layouts' floorplan check gave 49.5% and 52.9% utilisation on the
+synthesized netlists (7,702 and 8,231 um2 with macros, core 15,569 um2),
+and the routed partitions' area reports gave 8,795 and 9,428 um2, 56.5%
+and 60.6% of the core. The own scripts gave flat setup
 +31.57 ps and +74.86 ps, flat hold +7.30 ps and +7.05 ps, clk insertion
 431.8 ps and 441.1 ps with skew 46.9 ps and 52.9 ps, idle power 12.49% and
 14.12% at SS (9.72% and 10.86% at TT), SLVT 0.76% and 1.63%, and 41 of 41
@@ -209,7 +214,7 @@ with the partition's own drop), 0.802% and 1.075% over the bump plan, both
 bad cases failing as they must, and 0 of 4,394 n-wells without a tap.
 
 The failover top's sign-off run was stopped at 03:36 UTC, unfinished, so
-that the session could end between runs: it had passed 23 checks (lock,
+that the build host's work could stop between runs: it had passed 23 checks (lock,
 size, structure, design, placement, crossings, equiv, grid, rtl, power,
 parasitics, electrical, slack, corners, macros, clocks, exceptions,
 constrained, sdc, coverage, bench, routing, gatesim) and left ir and lvs

@@ -122,9 +122,9 @@ runs for mutants and read 24 of 30 caught (80%, bar 85%).
 The patched bench now takes a comma list in ``+test`` and runs the tests in
 order in one simulation. Before each test after the first it stops traffic,
 restores its stimulus settings of time zero, applies both resets as at
-power-up and seeds its random sequence again. Tests that share ring clock,
-seed and step share a run, which gives the nine runs of the bench's
-documentation (``tb/README.rst``). Both failover designs list them as their
+power-up and seeds its random sequence again. Only tests that share ring
+clock, seed and step may share a run, and the base and failover tests run
+apart, which gives the nine runs of the bench's documentation (``tb/README.rst``). Both failover designs list them as their
 own bench, and the variant files hold no extra bench.
 
 The narrowed run ``--only design,bench,coverage,mutants`` of the failover
@@ -239,4 +239,5 @@ The failover top's design, bench and mutants then ran with the same bench
 on commit b6087c5 (``--only design,bench,mutants``, 16 minutes): all three
 passed, with mutants at 30 of 30 (100%) and 19 of 20 in control logic
 (95%), the survivor being mutant 90 as in release 1.0. The failover top's
-other checks were not run again.
+other checks were not run again here (the closing run ran them,
+``runs/closing-run.rst``).

@@ -115,6 +115,10 @@ the core (limit 55%).
 * The earlier record of an 8.3 ps setup miss at the base's balance was made
   against the first failover views and was not repeated.
 
+(The top was laid out again on the new grid, and every check above was run
+later on the final layouts, ``runs/mcr_top-ir.rst`` and
+``runs/closing-run.rst``.)
+
 5 Gated flag delay line
 =======================
 

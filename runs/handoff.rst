@@ -13,7 +13,7 @@ Hand-off views of both revisions, read back
 The hand-off rule copied the GDS, netlist, one SPEF, the LEF and the
 Liberty of each level, and the project's SDC files as they stand. The
 failover top had no LEF or Liberty, the SPEF had no corner, and the SDC
-files source the sign-off command's helper script, which a chip team does
+files source the sign-off command's support procedures, which a chip team does
 not have. No view had been read back.
 
 The per-corner views were checked first. The partition's abstract session
@@ -116,7 +116,8 @@ The written SDC files were read, but their slacks were not compared with the
 sign-off runs. The GDS was not compared with the LEF beyond its outline and
 pin labels, and no chip-level netlist was linked beyond the top's own. The
 whole ``make handoff`` with its layout prerequisites was not run, because it
-would have redone layouts that other work was changing at the time. After
+would have redone layouts that were being changed at the time (it was run
+later, ``runs/release-1.0.rst``, section 1). After
 section 3 the collection was made to stop on a LEF or Liberty view older
 than its level's netlist; that guard was seen to pass on the current
 builds, and was not seen to fail.

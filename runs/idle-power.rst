@@ -85,7 +85,7 @@ add to the free-running group.
 ==============
 
 The failover RTL is owned by the patch in ``eco/``, so the fix is kept as a
-diff against the patched RTL and has not been applied to it. The delay line
+diff against the patched RTL and has not been applied to it here. The delay line
 gets its own clock gate, with the clock gate wrapper, and a 3-bit settle count
 beside it on the ungated clock. The count is loaded with REMAP_DELAY by the
 partition reset and by every accepted FAILOVER write, and counts down to 0.
@@ -116,7 +116,9 @@ failover   TT       82.914 mW     9.337 mW     11.26%
 =============
 
 * The fix has no layout, sign-off run or equivalence proof, and its figures
-  are estimates. The gate's enable comes from registers only, but its timing
+  are estimates. (It was applied in the patch and laid out later, and the
+  closing run measured 14.12% at SS, ``runs/failover-fixes.rst``, section 5,
+  and ``runs/closing-run.rst``.) The gate's enable comes from registers only, but its timing
   at the gate was not seen.
 * The free-running registers are the largest idle group in the base
   revision. They were not broken down further.

@@ -99,7 +99,7 @@ ended as follows::
 The failover survivors sit in the refusal condition and in single bits of the
 backup number, which the failover run drives with few backup values. The
 mutant score stands in ``signoff/pending``, and a sharper failover run is the
-next work. The main figures of that run are given in the table below.
+next work (done later, ``runs/failover-bench.rst``). The main figures of that run are given in the table below.
 
 ============== ============================================== ==========
 Check          Figure                                         Result
@@ -136,7 +136,9 @@ n-wells stand open as at the base top.
 4 Open
 ======
 
-* The failover bench has not landed. The design JSONs name its copy
+* The failover bench has not landed. (It landed later, and the whole runs of
+  both failover levels followed, ``runs/failover-bench.rst`` and
+  ``runs/closing-run.rst``.) The design JSONs name its copy
   (``build/tb-rev2/tb/mcr_tb.sv``), and bench, coverage, mutants, gatesim,
   power and ir wait for it. The model and run list must then be taken from
   the bench's copy.

@@ -97,4 +97,4 @@ placement.
 * The figures rest on the queue macro's typical-only view with a 10%
   derate, so the macro paths are estimates.
 * No full sign-off run, IR drop analysis or DRC deck run has been made on
-  this layout.
+  this layout. (They were made on later layouts, ``runs/closing-run.rst``.)

@@ -192,5 +192,6 @@ copy_ready, at +14.6 ps, is the top's worst path.
 - Flat timing across both levels was not run; the clock figures of section 2
   add the top's reports to the partition's own.
 - The scan chains were not flushed in simulation.
+- (Each of these was run later, ``runs/closing-run.rst``.)
 - Both corners read the same extracted parasitics, since the kit has one set
   of extraction rules.

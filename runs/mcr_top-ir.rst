@@ -115,4 +115,6 @@ the old layout, so cells added by the new layout take no power. The bump plan
 is an assumption, since the chip's plan is not known. Current density was
 not judged. The top's drc check was started at the end of this work, and its
 result is not part of this record. The failover top was not laid out again
-on the new grid.
+on the new grid. (Later runs loaded the partitions again, read 3.97% and
+4.48% in the command, and laid out both tops on this grid,
+``runs/release-1.0.rst`` and ``runs/closing-run.rst``.)

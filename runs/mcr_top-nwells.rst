@@ -25,7 +25,8 @@ run of the top.
    note: traced to their pins, and not checked inside: mcr_part
 
 The first whole run of the top reported 1972 wells, on a GDS that has since
-been merged again and was not kept. The failover top reports 2024, with
+been merged again and was not kept. The failover top's layout of this record
+reports 2024 (2,032 on the final layout, ``runs/closing-run.rst``), with
 448.092,253.26 um as its fifth place. The check prints five places only.
 
 2 Count in the merged GDS

@@ -47,7 +47,7 @@ sign-off run, since commit cb48c28 changed the failover bench. That base
 top's run (SIGNOFF OPEN on ir and lvs, with the same figures as below) was
 still in its drc check during the first 16 minutes of the closing run's
 base partition run, so two whole runs overlapped once; memory in use read
-12 GB when it was looked at in that time. The landing checks
+12 GB when it was read in that time. The landing checks
 (``bash .ci/run``, from a clean clone of commit ff4a01e with an empty HOME)
 ran beside the base top's sign-off run and passed, 10 steps in 718 s.
 
@@ -171,9 +171,9 @@ mcr_part-failover  cb48c28    SIGNOFF PASS, 30 checks (04:05 to 04:28)
 mcr_top-failover   cb48c28    SIGNOFF FAIL, 28 passed, failed: ir, lvs
                               (04:28 to 05:49)
 mcr_part           cb48c28    SIGNOFF PASS, 30 checks (06:08 to 06:20,
-                              next session)
+                              after a stop)
 mcr_top            cb48c28    SIGNOFF FAIL, 28 passed, failed: ir, lvs
-                              (06:20 to 07:20, next session)
+                              (06:20 to 07:20, after a stop)
 ================== ========== =========================================
 
 The failover partition's release run read 28 of 30 mutants (93.3%) and 19
@@ -204,8 +204,8 @@ its mutants check and 4,906 s for its drc check.
    SIGNOFF FAIL mcr_top-failover (not signed off): 28 passed; failed: ir, lvs; not applicable:
      frozen, antenna, rebuilt, faults
 
-The base levels' release runs were made at the start of the next session,
-in the same clone of cb48c28 and on the same layouts, one whole run at a
+The base levels' release runs were made after the build host's work had
+stopped and started again, in the same clone of cb48c28 and on the same layouts, one whole run at a
 time, by the same version of the command (1.6d). The base partition's read
 28 of 30 mutants (93.3%) and 18 of 20 in control logic (90%), setup +43.3
 ps and hold +9.0 ps, lines 99.7% and branches 98.0%. The base top's failed
@@ -242,9 +242,9 @@ The previous closing run started from a clean clone of commit cd29273 on
 the machine that was replaced since. Its base own scripts failed for a
 reason of the build (make's job slots let the idle power check's bad case
 run ahead of its good run); commit 37d926c runs the own scripts one at a
-time, and they passed on the same layouts. The session that ran it ended
-in the failover top's drc check, and that run was made again from its start
-in the next session. Its figures are those of section 3, but for the
+time, and they passed on the same layouts. The build host's work stopped
+while the run was in the failover top's drc check, and that run was made
+again from its start afterwards. Its figures are those of section 3, but for the
 failover top's mutants (28 of 30), read with the failover runs as an extra
 bench.
 

@@ -19,8 +19,8 @@ netlist, reads every flop's QN, D and clock pin by hierarchical reference
 after each of 14 loads, and runs two capture cycles with ``scan_en`` low
 and ``test_mode`` at 1. Each captured value is predicted from the flop's
 own D before the edge, read back from the flop and then unloaded and
-compared by position. The bench and its steps are described in the own
-scripts' description, section "Scan shift".
+compared by position. The bench and its steps are described in "Own
+sign-off scripts", section 2.
 
 2 Runs
 ======

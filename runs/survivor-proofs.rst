@@ -76,7 +76,7 @@ both held registers loaded in every cycle, proving the reference against
 it and mutant 91 against it (the second with mutant 91 in both copies).
 Neither proof ended within 1,200 s (frame 25 in both). These three mutants
 keep the reasoning in ``tb/README.rst``, and the README lists them as a
-weakness.
+weakness. (Every case was proved later at one clock with lemmas, section 5.)
 
 4 Landing checks
 ================
