@@ -273,19 +273,19 @@ The top's share of the 3% limit is 2.0% on each rail, and the partition's is
 1.0%. The top's figure is judged with each partition's current spread along
 its M6 supply straps, since a partition draws its current through its own
 grid. Its own drop is then added. The figures measured with that plan and
-with the chip's supply ideal on every M9 strap are given in the table below,
-from the layout run recorded in "mcr_top static drop and supply grid"
-(section 3). They rest on the estimated macro powers and on the sign-off
+with the chip's supply ideal on every M9 strap are given in the table below
+for both revisions, from the closing run (``runs/closing-run.rst``, sections
+2 and 4). They rest on the estimated macro powers and on the sign-off
 command's sheet resistances.
 
-============================== =========== =========== ===========
-Feed                           Rail        Top         With partition
-============================== =========== =========== ===========
-bumps as assumed               VDD         0.799%      1.188%
-bumps as assumed               VSS         1.051%      1.404%
-ideal M9 straps                VDD         0.731%      1.120%
-ideal M9 straps                VSS         0.958%      1.311%
-============================== =========== =========== ===========
+================ ===== ========== ============== ========== ==============
+Feed             Rail  Base top   With partition Failover   With partition
+================ ===== ========== ============== ========== ==============
+bumps as assumed VDD   0.802%     1.191%         1.273%     1.754%
+bumps as assumed VSS   1.075%     1.428%         1.210%     1.762%
+ideal M9 straps  VDD   0.735%     1.123%         1.131%     1.613%
+ideal M9 straps  VSS   0.982%     1.334%         1.115%     1.668%
+================ ===== ========== ============== ========== ==============
 
 A bump plan with a wider pitch, or with a rail's outer bump column further
 than about 40 um from the die's edge, must be checked again with

@@ -165,9 +165,9 @@ Phase Steps                                          Ended
 4     failover partition's sign-off, base own        00:08
       scripts, hand-off views and read-back
 5     base top's sign-off, failover own scripts      02:11
-6     failover top's sign-off, base top's own drop,  stopped 03:36
-      well and channel checks
-7     failover top's own drop and well checks        not started
+6     failover top's sign-off, base top's own drop,  stopped 03:36,
+      well and channel checks                        06:40 (rerun)
+7     failover top's own drop and well checks        06:56
 ===== ============================================== ===============
 
 Phase 6 began at 02:11. The four runs of the landing checks in section 5
@@ -210,19 +210,38 @@ left ``runs/signoff.csv`` as it was.
 
 In phase 6 the base top's own checks passed with the figures of section
 3: 0.735% on VDD and 0.982% on VSS over the pin straps (1.123% and 1.334%
-with the partition's own drop), 0.802% and 1.075% over the bump plan, both
+with the partition's own drop), 0.802% and 1.075% over the bump plan
+(1.191% and 1.428%), both
 bad cases failing as they must, and 0 of 4,394 n-wells without a tap.
 
 The failover top's sign-off run was stopped at 03:36 UTC, unfinished, so
-that the build host's work could stop between runs: it had passed 23 checks (lock,
-size, structure, design, placement, crossings, equiv, grid, rtl, power,
-parasitics, electrical, slack, corners, macros, clocks, exceptions,
-constrained, sdc, coverage, bench, routing, gatesim) and left ir and lvs
-open, as in section 3, with mutants and drc not yet ended. Its worst hold
-path at FF read +8.3 ps in its report. Phase 7 (the failover top's own
-drop and well checks) did not start. So the repeat does not cover the
-failover top's verdict, mutants, drc, own drop or well count; those
-figures are those of section 3 alone.
+that the build host's work could stop between runs. It had passed 23
+checks and left ir and lvs open, with mutants and drc not yet ended.
+
+That step was made again from its start on 25 December, in the same clone
+and build folder, with the layouts, the failover partition's run and the
+logs of phases 1 to 5 as they were: ``make so-signoff-top-failover`` from
+04:07 to 06:40 UTC with nothing else running, then ``make
+so-top-checks-failover`` (phase 7) until 06:56. Both steps passed, which
+makes 21 steps passed and none failed, as in the closing run. The
+failover top ended as in section 3:
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcr_top-failover (not signed off): 27 passed; open: ir, lvs; not applicable: frozen,
+     antenna, rebuilt, faults, record
+       wells fail 2032 n-wells reach no tap (fill every row): 448.146,246.78 um, 448.146,241.38 um, ...
+       drop/VDD fail 4.0003 % (at most 2), 28 mV at u_part1 (448.146, 264.687)
+       drop/VSS fail 4.5151 % (at most 2), 31.6 mV at u_part2 (147.474, 33.507)
+
+Its report gave setup +54.9 ps at SS and hold +8.3 ps at FF, 100% of
+mutants and 95% of control mutants caught, and no DRC violation (the drc
+check took 8,398 s, the mutants 6,363 s). The own drop check read 1.131%
+on VDD and 1.115% on VSS over the pin straps (1.613% and 1.668% with the
+partition's own) and 1.273% and 1.210% over the bump plan (1.754% and
+1.762%), and the own count found 0 of 4,394 n-wells without a tap. So
+every verdict and figure of the closing run was made again on this host
+from committed files, the failover top's included.
 
 5 Landing checks on the replaced host
 =====================================

@@ -66,6 +66,7 @@ closing dff91bb failover top          mcr_top  sign-off  +54.9  0        +8.3  -
 repeat fe1eaad partition              mcr_part sign-off  +43.3  0        +9.0  --       0   --         closing-run
 repeat fe1eaad failover partition     mcr_part sign-off  +79.1  0        +6.5  --       0   --         closing-run
 repeat fe1eaad top                    mcr_top  sign-off  +19.0  0        +6.5  --       0   --         closing-run
+repeat fe1eaad failover top           mcr_top  sign-off  +54.9  0        +8.3  --       0   --         closing-run
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
