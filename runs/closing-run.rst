@@ -269,6 +269,7 @@ b63f007     all at once; failover on 8 threads;      base top's  1,088 s
 b770433     all at once; failover and top at normal  base top's  942 s
             priority, proofs at nice 5, rest at 10   sign-off
 b271ed1     as b770433                               nothing     842 s
+1155057     as b770433                               nothing     732 s
 =========== ======================================== =========== ======
 
 The base top's sign-off ran on four threads of the fifteen. At nice 10 the
@@ -279,3 +280,5 @@ of processor time. On commit b271ed1, which changes only records since
 b770433, the landing checks were then timed alone on this host, from a
 clean clone with an empty HOME and nothing else running: 11 steps of 11
 passed in 842 s (14 minutes 2 seconds), with 10,438 s of processor time.
+On commit 1155057, which changes only documents and records since, they
+passed alone again in 732 s, with 9,176 s of processor time.
