@@ -25,13 +25,17 @@ PART_SYNTH_LIBS := $(call cell_libs,LVT,SS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS
 # Stage environment
 # ----------------------------------------------------------------------
 
-part_env = DESIGN=mcr_part BUILD_DIR=$(PART_BUILD) LEVEL_DIR=$(PART_LEVEL) \
+# The layout tool's own controls of the partition, where it has them
+PART_HOOK ?= $(wildcard tools/mcr_part_hooks.tcl)
+
+part_env = DESIGN=mcr_part BUILD_DIR=$(PART_BUILD) LEVEL_DIR=$(PART_LEVEL) PNR_HOOK=$(PART_HOOK) \
            MACRO_LEFS="$(PART_MACRO_LEFS)" SDC_FILE=$(PART_SDC) \
            SLOW_LIBS="$(SLOW_CELL_LIBS) $(PART_MACRO_LIBS)" \
            FAST_LIBS="$(FAST_CELL_LIBS) $(PART_MACRO_LIBS)" \
            TYPICAL_LIBS="$(TYP_CELL_LIBS) $(PART_MACRO_LIBS)"
 
-PART_COMMON := flow/common/read.tcl flow/common/report.tcl $(PART_LEVEL)/settings.tcl $(PART_SDC) tools/tools.mk
+PART_COMMON := flow/common/read.tcl flow/common/report.tcl $(PART_LEVEL)/settings.tcl $(PART_SDC) tools/tools.mk \
+               $(PART_HOOK)
 
 # $(call part_stage,SCRIPT,INPUT_DB,LOG,EXTRA_ENV)
 part_stage = echo "mcr_part: $(3)" && mkdir -p $(PART_BUILD)/logs && \

@@ -40,9 +40,12 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 
 source [file dirname [info script]]/report.tcl
 
-# Each macro gets its own copy of its slice's clock gate, fed from the
-# trunk net of the slice's gate and placed beside the macro, so that the
-# macro's clock leaves the trunk ahead of the branch to the registers
+# Each macro clock pin gets its own copy of its slice's clock gate, fed
+# from the trunk net of the slice's gate and placed at the pin, so that
+# the macro's clock leaves the trunk ahead of the branch to the
+# registers. A gate per pin rather than per macro halves the load of
+# each (25 fF a pin), which doubles the lead at the fast corner, from
+# about 13 to 27 ps, and saves most hold buffers at the macro's inputs.
 set dbu [$block getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster $macro_gate_master]
 set index 0
@@ -58,20 +61,20 @@ foreach entry $macro_clocks {
     error "clock of [$inst getName] comes from no clock gate"
   }
 
-  set copy [odb::dbInst_create $block $gate_master "macro_gate_$index"]
-  foreach pin {CLK ENA SE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-  }
-  set macro_net [odb::dbNet_create $block "macro_clock_$index"]
-  $macro_net setSigType CLOCK
-  [$copy findITerm GCLK] connect $macro_net
   foreach iterm $pins {
+    set copy [odb::dbInst_create $block $gate_master "macro_gate_$index"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set macro_net [odb::dbNet_create $block "macro_clock_$index"]
+    $macro_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $macro_net
     $iterm connect $macro_net
+    set box [$iterm getBBox]
+    $copy setLocation [$box xMin] [$box yMin]
+    $copy setPlacementStatus PLACED
+    incr index
   }
-  set box [[lindex $pins 0] getBBox]
-  $copy setLocation [$box xMin] [$box yMin]
-  $copy setPlacementStatus PLACED
-  incr index
 }
 global_connect
 detailed_placement
@@ -89,7 +92,7 @@ read_constraints
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 

@@ -81,6 +81,12 @@ set_wire_rc -clock -layer M5
 # Tool hooks
 # ----------------------------------------------------------------------
 
+# Further options of hold repair, which a hook of the layout tool may
+# give. Plain OpenROAD has none here.
+proc hold_repair_options {} {
+  return {}
+}
+
 if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
   source $::env(PNR_HOOK)
 }

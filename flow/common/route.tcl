@@ -14,7 +14,7 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 
@@ -37,7 +37,7 @@ detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_laye
 
 # Estimates before routing read hold at the fast corner some ps better
 # than extraction does, so hold is repaired once more on the routed wires
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -hold_margin $hold_margin -hold_args [hold_repair_options] \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # ----------------------------------------------------------------------

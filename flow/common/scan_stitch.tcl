@@ -45,12 +45,28 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The clock gate or port that drives a flop's clock pin, which is the
+# branch of the tree that the flop will sit on
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate getIoType] eq "OUTPUT"} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 set domains [dict create $core_clock_port {} $ring_clock_port {}]
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} continue
   set root [clock_root [$inst findITerm CLK]]
@@ -59,15 +75,23 @@ foreach inst [$block getInsts] {
   }
   lassign [centre $inst] x y
   dict lappend domains $root [list $inst $x $y]
+  if {$root eq $core_clock_port} {
+    dict lappend branches [clock_branch [$inst findITerm CLK]] [list $inst $x $y]
+  }
 }
 
 # ----------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------
 
-# A chain climbs the west half of its region in bands of four rows, each
-# band taken in turn eastwards and westwards, and comes down the east half
-# in the same way, so that it starts and ends at the inner edge
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {int(0.27 * $dbu)}]
+
+# A segment climbs its west half in bands, each band taken in turn
+# eastwards and westwards, and comes down its east half in the same way,
+# so that it starts and ends at the edge with the scan ports. The band
+# grows with the spacing of the segment's flops, for the shortest
+# zigzag, and is never under four rows.
 proc serpentine {flops band upward} {
   set rows [dict create]
   foreach flop $flops {
@@ -90,27 +114,67 @@ proc serpentine {flops band upward} {
   return $order
 }
 
-proc region_order {flops band} {
+proc band_height {flops} {
+  global row_height
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set band [expr {sqrt(3.0 * $width * $height / [llength $flops])}]
+  set rows [expr {max(4, int(round($band / $row_height)))}]
+  expr {$rows * $row_height}
+}
+
+proc region_order {flops} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
   set west [lrange $by_x 0 [expr {$half - 1}]]
   set east [lrange $by_x $half end]
-  concat [serpentine $west $band 1] [serpentine $east $band 0]
+  concat [serpentine $west [band_height $west] 1] [serpentine $east [band_height $east] 0]
 }
 
-set dbu  [$block getDbUnitsPerMicron]
-set band [expr {int(4 * 0.27 * $dbu)}]
+# The core flops are taken branch by branch, so that a scan link joins
+# two flops behind the same clock gate and meets hold without buffers.
+# Branches follow each other from west to east by their centres, each
+# from west to east inside, and the chains cut that order into equal
+# lengths. A chain then crosses between branches only where a branch
+# ends.
+set branch_centres {}
+dict for {branch flops} $branches {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  lappend branch_centres [list $branch [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+}
+set core_flops {}
+foreach entry [lsort -real -index 1 $branch_centres] {
+  set branch [lindex $entry 0]
+  foreach flop [lsort -integer -index 1 [dict get $branches $branch]] {
+    lappend core_flops [linsert $flop end $branch]
+  }
+}
 
 set chains {}
-set core_flops [lsort -integer -index 1 [dict get $domains $core_clock_port]]
-set per_chain  [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
+set crossings 0
+set per_chain [expr {int(ceil(double([llength $core_flops]) / $core_chains))}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $per_chain}]
   set group [lrange $core_flops $first [expr {$first + $per_chain - 1}]]
-  dict set chains $chain [lmap flop [region_order $group $band] {lindex $flop 0}]
+  set segments [dict create]
+  foreach flop $group {
+    dict lappend segments [lindex $flop 3] $flop
+  }
+  set order {}
+  dict for {branch flops} $segments {
+    lappend order {*}[lmap flop [region_order $flops] {lindex $flop 0}]
+  }
+  incr crossings [expr {[dict size $segments] - 1}]
+  dict set chains $chain $order
 }
 set ring_flops [lsort -integer -index 1 [dict get $domains $ring_clock_port]]
 dict set chains $ring_chain [lmap flop $ring_flops {lindex $flop 0}]
+puts "scan chains: [dict size $branches] clock branches, $crossings crossings between branches"
 
 # ----------------------------------------------------------------------
 # Chain ends
