@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# scan_stitch.tcl    Scan chains by location
+# scan_stitch.tcl    Scan chains by clock branch and location
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/read.tcl
