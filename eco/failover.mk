@@ -46,7 +46,7 @@ BASE_PART_BUILD := $(BUILD)/mcr_part
 REV2_PART_MAKE  := $(MAKE) --no-print-directory REV=failover
 
 REV2_PART_TARGETS := synth-part floorplan-part pdn-part place-part cts-part route-part finish-part \
-                     abstract-part check-floorplan-part
+                     abstract-part check-floorplan-part reports-part
 
 .PHONY: $(addprefix rev2-,$(REV2_PART_TARGETS)) rev2-part rev2-floorplan-compare
 
@@ -54,7 +54,7 @@ $(addprefix rev2-,$(REV2_PART_TARGETS)): rev2-%: rev2-rtl
 	@$(REV2_PART_MAKE) $*
 
 rev2-part: rev2-rtl
-	@$(REV2_PART_MAKE) finish-part abstract-part check-floorplan-part $(REV2_BUILD)/floorplan_compare.rpt
+	@$(REV2_PART_MAKE) finish-part abstract-part check-floorplan-part reports-part $(REV2_BUILD)/floorplan_compare.rpt
 
 # ----------------------------------------------------------------------
 # Floorplan against the base

@@ -254,3 +254,21 @@ $(PART_BUILD)/reports/floorplan_check_final.rpt: $(PART_BUILD)/final.odb scripts
 	@grep -E '^(PASS|FAIL)' $@.log > $@
 
 finish-part: $(PART_BUILD)/reports/floorplan_check_final.rpt
+
+# ----------------------------------------------------------------------
+# Reports of the routed partition
+# ----------------------------------------------------------------------
+
+# Cells by class, hold buffers by endpoint and repair buffers by net
+$(PART_BUILD)/reports/census.rpt: $(PART_BUILD)/final.odb scripts/layout_census.tcl
+	@echo "mcr_part: census"
+	@env CENSUS_DB=$< CENSUS_REPORT=$@ SYNTH_AREA=$$(awk '/^area /{print $$2}' $(PART_BUILD)/synth/cells.rpt) \
+	  $(call layout,scripts/layout_census.tcl,$(PART_BUILD)/logs/census.log)
+
+# Lead of each queue macro's clock over its slice's registers, on the
+# handed-off parasitics
+$(PART_BUILD)/reports/macro_lead.rpt: $(PART_BUILD)/final.odb scripts/macro_lead.tcl
+	@$(call part_stage,scripts/macro_lead.tcl,$<,macro_lead,CLOCK_TREE_BUILT=1 LEAD_SPEF=$(PART_BUILD)/final.spef LEAD_REPORT=$@)
+
+.PHONY: reports-part
+reports-part: $(PART_BUILD)/reports/census.rpt $(PART_BUILD)/reports/macro_lead.rpt

@@ -43,7 +43,7 @@ so-floorplan-part:
 	  $(BUILD)/mcr_part/1_floorplan.def $(BUILD)/mcr_part/1_floorplan_fixed.def)
 
 so-layout-part:
-	@$(call signoff_step,layout-part,$(SIGNOFF_MAKE) finish-part abstract-part)
+	@$(call signoff_step,layout-part,$(SIGNOFF_MAKE) finish-part abstract-part reports-part)
 
 so-layout-top:
 	@$(call signoff_step,layout-top,$(SIGNOFF_MAKE) final-top abstract-top)
