@@ -147,11 +147,32 @@ foreach kind $endpoint_kinds {
   dict set direct $kind 0
   dict set final  $kind 0
 }
+# The pins at the end of each run, named without bit indices
+proc end_names {net} {
+  set names {}
+  foreach bterm [$net getBTerms] {
+    lappend names "port [regsub -all {\[[0-9]+\]} [$bterm getName] {}]"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set name [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[]}]
+    if {[string match _* $name]} {
+      set name [[$inst getMaster] getName]
+    }
+    lappend names "$name/[regsub {\[[0-9]+\]} [[$iterm getMTerm] getName] {[]}]"
+  }
+  lsort -unique $names
+}
+
+set run_ends [dict create]
 foreach inst [$block getInsts] {
   if {[dict get $class_of [$inst getName]] ne "hold"} continue
   set net [[output_iterm $inst] getNet]
   dict incr direct [net_class $net]
-  dict incr final [net_class [chain_end $inst]]
+  set end [chain_end $inst]
+  dict incr final [net_class $end]
+  dict incr run_ends [join [end_names $end] ", "]
 }
 
 # ----------------------------------------------------------------------
@@ -246,6 +267,13 @@ puts $report ""
 puts $report [format "%-24s %8s %8s" "hold buffer drives" direct "run end"]
 foreach kind $endpoint_kinds {
   puts $report [format "%-24s %8d %8d" $kind [dict get $direct $kind] [dict get $final $kind]]
+}
+puts $report ""
+puts $report "hold buffers by the pins at the end of their run, largest groups"
+set listed 0
+foreach entry [lsort -integer -decreasing -index 1 [lmap {key value} $run_ends {list $key $value}]] {
+  if {[incr listed] > 25} break
+  puts $report [format "  %6d  %s" [lindex $entry 1] [lindex $entry 0]]
 }
 puts $report ""
 puts $report "design-repair buffers by the net they split, largest groups"

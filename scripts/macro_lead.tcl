@@ -51,16 +51,28 @@ set report [open $::env(LEAD_REPORT) w]
 puts $report [format "%-6s %9s %9s %9s %9s %9s %9s %9s %9s" slice \
   "reg ss" "macro ss" "lead ss" "reg ff" "macro ff" "lead ff" "hold ff" "setup ss"]
 
-# Register clock pins of each slice
+# Register clock pins of each slice, and of the partition's registers
+# outside the slices (input, table and status registers), which drive
+# the macros' write data
 set slice_registers [dict create]
+set outside_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set name [get_full_name $pin]
-  if {[regexp {^g_link\[(\d+)\]\.u_slice\.} $name -> slice] && ![string match *u_macro* $name]} {
+  if {[string match *u_macro* $name]} continue
+  if {[regexp {^g_link\[(\d+)\]\.u_slice\.} $name -> slice]} {
     dict lappend slice_registers $slice $name
+  } elseif {![string match g_link* $name]} {
+    lappend outside_registers $name
   }
 }
 
+set outside_time [dict create]
+foreach corner {slow fast} {
+  dict set outside_time $corner [mean [lmap pin $outside_registers {arrival $pin $corner}]]
+}
+
 set leads {slow {} fast {}}
+set outside_leads {slow {} fast {}}
 set macro_by_name [dict create]
 foreach macro [get_cells -hierarchical *u_queue.u_macro] {
   dict set macro_by_name [get_full_name $macro] $macro
@@ -78,6 +90,7 @@ foreach name [lsort -dictionary [dict keys $macro_by_name]] {
     set macro_time [mean [lmap pin {wclk rclk} {arrival "$name/$pin" $corner}]]
     set lead [expr {$register_time - $macro_time}]
     dict lappend leads $corner $lead
+    dict lappend outside_leads $corner [expr {[dict get $outside_time $corner] - $macro_time}]
     append line [format " %9.1f %9.1f %9.1f" $register_time $macro_time $lead]
   }
   append line [format " %9s %9s" [worst_slack $inputs min fast] [worst_slack $inputs max slow]]
@@ -90,6 +103,14 @@ foreach corner {slow fast} {
   puts $report [format "lead %-4s min %.1f mean %.1f max %.1f ps" $corner \
     [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
 }
+puts $report ""
+puts $report "lead over the [llength $outside_registers] registers outside the slices"
+foreach corner {slow fast} {
+  set values [dict get $outside_leads $corner]
+  puts $report [format "lead %-4s min %.1f mean %.1f max %.1f ps (registers' mean arrival %.1f ps)" $corner \
+    [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] [dict get $outside_time $corner]]
+}
+puts $report ""
 
 # ----------------------------------------------------------------------
 # Paths into and out of the macros
