@@ -421,9 +421,20 @@ The bit assignment is given in the Sambar-MCR interface, section 9. In shift
 mode ``test_mode`` and ``scan_en`` are held at 1, both clocks run at 10 ns
 (100 MHz), every clock gate is open through its test enable and the reset
 synchronisers pass the reset pins straight through. A chain never crosses a
-clock domain, so no lock-up latch is needed. Chains of one domain at one level
-are balanced in length, and they are stitched by location after the first
-placement.
+clock domain. Chains of one domain at one level are balanced in length, and
+they are stitched after the first placement.
+
+In a partition the core chains take the flops clock branch by clock branch
+(the 16 slice gates and the ungated branch), so that a scan link joins two
+flops behind the same gate and meets hold without buffers. The branches
+follow each other from west to east, each is taken in bands that climb its
+west half and come down its east half, and the chains cut that order into
+equal lengths. A chain then crosses from one branch to the next only where a
+branch ends, 16 times in the base partition and 17 in the failover one. At
+every crossing of both revisions the two clocks differ by at most 7 ps at
+the fast corner and the link's hold slack is 7.6 ps or more, so no crossing
+asks for a lock-up latch. The top's core chains are stitched the same way,
+over its two branches (the spine gate and the ungated registers).
 
 8 Floorplan
 ===========
@@ -548,7 +559,7 @@ same distance from the port, about 150 um down to the spine centre, 150 um
 east or west and 90 um north or south, or about 390 um in all. The top's own
 registers hang on a tap at the spine centre whose root is delayed by buffers
 to meet the partitions' mean arrival. The queue macros' clock pins are taken
-about 40 ps early, to meet the macros' 50 ps hold with few buffers.
+early, to meet the macros' 50 ps hold with few buffers (section 9.1).
 
 The first placement of the top, with estimated wires and a stand-in of the
 first partition outline, put the partition pins at 148 to 154 ps at the slow
@@ -571,6 +582,55 @@ skew, flat                          100 ps
 
 Skew and insertion are measured flat, across every register of the top and
 all four partitions, by the flat timing script.
+
+9.1 Queue macro clock
+---------------------
+
+Each clock pin of a queue macro (``wclk`` and ``rclk``) has its own copy of
+its slice's root clock gate, an ICGx4 placed at the pin and fed from the
+net that feeds the slice's gate. The slice's registers sit one gate and at
+least two tree buffers below that net, so the macro's clock leads them. A gate per
+pin, rather than one per macro, halves each gate's load (25 fF a pin).
+
+The lead that the macro's input hold asks for follows from the shortest
+path into a macro input at the fast corner. A scan flop's clock-to-output
+(about 35 ps) and the inverter behind it (about 10 ps) give 45 ps, against
+the macro's 50 ps hold, 8 ps of hold uncertainty, the layout flow's 5 ps
+hold margin and about 5 ps of derate on the branches below the shared net,
+68 ps in all. The macro's clock must therefore lead the registers that
+drive its inputs by about 25 ps at the fast corner. At the slow corner the
+same path takes about 90 ps and meets hold with no lead. A lead costs setup
+into the macro (50 ps setup) as much as it gains, and gives the same to
+paths out of the read port.
+
+The measured lead is given in the table below, from the routed partitions
+and their extracted parasitics (``make reports-part``, ``make
+rev2-reports-part``). The lead over the registers outside the slices
+counts the input and table registers that drive the macros' write data.
+
+============================================ ============= =============
+Figure                                       Base          Failover
+============================================ ============= =============
+lead over the slice's registers, SS          34 to 52 ps   30 to 57 ps
+lead over the slice's registers, FF          23 to 32 ps   17 to 36 ps
+lead over registers outside the slices, FF   14 to 33 ps   18 to 41 ps
+setup into the macros, SS                    +147.6 ps     +159.5 ps
+setup out of the read port, SS               +124.8 ps     +159.8 ps
+hold into the macros, FF                     +5.8 ps       +5.2 ps
+============================================ ============= =============
+
+The lead is what the shared feed net gives. Feeding the gate copies one
+level higher in the tree led the macros by 44 ps at the fast corner in a
+trial on the base partition, but the longer feed wires loaded the upper
+tree, which brought the registers 40 ps later, spread them over 30 ps and
+raised the hold buffers on flop inputs from 161 to 421. Where a register
+that drives a macro input has an early clock, the lead over it falls below
+25 ps and the input takes hold buffers (54 in the base partition and 108 in
+the failover one, from the census of the routed partition). The figures
+rest on the macro's typical-only view and are estimates.
+
+9.2 Partition views at the top
+------------------------------
 
 The top times a partition through its Liberty view and derates those arcs by
 5% again. A partition must therefore meet its copy output budget with about

@@ -270,5 +270,12 @@ $(PART_BUILD)/reports/census.rpt: $(PART_BUILD)/final.odb scripts/layout_census.
 $(PART_BUILD)/reports/macro_lead.rpt: $(PART_BUILD)/final.odb scripts/macro_lead.tcl
 	@$(call part_stage,scripts/macro_lead.tcl,$<,macro_lead,CLOCK_TREE_BUILT=1 LEAD_SPEF=$(PART_BUILD)/final.spef LEAD_REPORT=$@)
 
+# Scan links that cross from one clock branch to another, with the
+# skew and hold slack of each
+$(PART_BUILD)/reports/scan_crossings.rpt: $(PART_BUILD)/final.odb scripts/scan_crossings.tcl
+	@$(call part_stage,scripts/scan_crossings.tcl,$<,scan_crossings,CLOCK_TREE_BUILT=1 \
+	  CROSSING_SPEF=$(PART_BUILD)/final.spef CROSSING_CHAINS=$(PART_BUILD)/scan_chains.txt CROSSING_REPORT=$@)
+
 .PHONY: reports-part
-reports-part: $(PART_BUILD)/reports/census.rpt $(PART_BUILD)/reports/macro_lead.rpt
+reports-part: $(PART_BUILD)/reports/census.rpt $(PART_BUILD)/reports/macro_lead.rpt \
+              $(PART_BUILD)/reports/scan_crossings.rpt
