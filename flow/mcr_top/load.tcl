@@ -43,10 +43,13 @@ proc read_physical {} {
 # Tool hooks
 # ----------------------------------------------------------------------
 
-# Plain OpenROAD has no control for these two. A hook of the layout tool
-# may give them one.
+# Plain OpenROAD has no control for these. A hook of the layout tool may
+# give them one.
 proc hold_to_layers {nets layers} {}
 proc tree_skew_options {skew} {
+  return {}
+}
+proc shift_hold_options {} {
   return {}
 }
 if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {

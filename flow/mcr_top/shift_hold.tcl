@@ -19,7 +19,10 @@ global_route
 estimate_parasitics -global_routing
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $route_hold_margin
+# This stage sees the shift constraints alone, so a buffer that it adds
+# where hold is already met can cost functional setup unseen. It mends
+# only the ends that miss, where the layout tool allows that.
+repair_timing -hold -hold_margin $route_hold_margin {*}[shift_hold_options]
 detailed_placement
 check_placement -verbose
 
