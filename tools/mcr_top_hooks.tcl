@@ -11,3 +11,8 @@ proc hold_to_layers {nets layers} {
 proc tree_skew_options {skew} {
   list -max_skew $skew
 }
+
+# Hold repair in shift mends only the ends that miss its margin
+proc shift_hold_options {} {
+  list -hold_missed_only
+}
