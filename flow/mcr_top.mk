@@ -111,7 +111,8 @@ $(TOP_BUILD)/stamps/place_global: FORCE
 $(TOP_BUILD)/4_global.odb: $(TOP_BUILD)/stamps/place_global $(TOP_BUILD)/3_pdn.odb
 	@$(call top_stage,place_global)
 
-# Chains are stitched by location after the first global placement
+# Chains are stitched by clock branch and location after the first global
+# placement
 $(TOP_BUILD)/stamps/stitch: FORCE
 	@$(STAMP) $@ $(TOP_COMMON) flow/common/read.tcl flow/common/scan_stitch.tcl
 
