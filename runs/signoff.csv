@@ -7,19 +7,19 @@ mcr_part,bench_full_start_ns,1643.65
 mcr_part,bench_idle_end_ns,3863.94
 mcr_part,bench_idle_start_ns,2920.94
 mcr_part,bench_link_copies_per_kcycle,1000
-mcr_part,cell_area_um2,4971.05
+mcr_part,cell_area_um2,4824.97
 mcr_part,core_area_um2,15569
 mcr_part,die_area_um2,15929.3
 mcr_part,excepted_endpoints,288
 mcr_part,exceptions,12
-mcr_part,hold_slack_ns,0.009
+mcr_part,hold_slack_ns,0.004041
 mcr_part,max_delays_ns,10.943
 mcr_part,period_ns,0.943
-mcr_part,power_mw,47.7574
-mcr_part,setup_slack_ns,0.043256
+mcr_part,power_mw,47.7207
+mcr_part,setup_slack_ns,0.058476
 mcr_part,synth_cells,28222
-mcr_part,timed_endpoints,29460
-mcr_part,wire_length_um,204565
+mcr_part,timed_endpoints,29492
+mcr_part,wire_length_um,199921
 mcr_part-failover,bench_cells_per_kcycle,1000
 mcr_part-failover,bench_cycles,7004
 mcr_part-failover,bench_first_copy_cycles,11
@@ -28,19 +28,19 @@ mcr_part-failover,bench_full_start_ns,1643.65
 mcr_part-failover,bench_idle_end_ns,3863.94
 mcr_part-failover,bench_idle_start_ns,2920.94
 mcr_part-failover,bench_link_copies_per_kcycle,1000
-mcr_part-failover,cell_area_um2,5604.32
+mcr_part-failover,cell_area_um2,5442.74
 mcr_part-failover,core_area_um2,15569
 mcr_part-failover,die_area_um2,15929.3
 mcr_part-failover,excepted_endpoints,304
 mcr_part-failover,exceptions,12
-mcr_part-failover,hold_slack_ns,0.006459
+mcr_part-failover,hold_slack_ns,0.003019
 mcr_part-failover,max_delays_ns,10.943
 mcr_part-failover,period_ns,0.943
-mcr_part-failover,power_mw,48.1172
-mcr_part-failover,setup_slack_ns,0.079125
+mcr_part-failover,power_mw,47.9848
+mcr_part-failover,setup_slack_ns,0.044742
 mcr_part-failover,synth_cells,31943
-mcr_part-failover,timed_endpoints,32438
-mcr_part-failover,wire_length_um,241242
+mcr_part-failover,timed_endpoints,32470
+mcr_part-failover,wire_length_um,239265
 mcr_top,bench_cells_per_kcycle,1000
 mcr_top,bench_cycles,7004
 mcr_top,bench_first_copy_cycles,11
