@@ -101,6 +101,8 @@ Target                          Result
 ``rev2-finish-part``            SPEF, DEF, netlist, GDS, floorplan check
 ``rev2-abstract-part``          LEF and one Liberty view a corner
 ``rev2-check-floorplan-part``   floorplan check of the placed layout
+``rev2-reports-part``           census, queue macro clock lead and scan
+                                crossings of the routed layout
 ``rev2-floorplan-compare``      floorplan compared with the base's
 ``rev2-part``                   every partition target above
 ``rev2-final-top``              top laid out again against the failover
