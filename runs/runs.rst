@@ -67,6 +67,13 @@ repeat fe1eaad partition              mcr_part sign-off  +43.3  0        +9.0  -
 repeat fe1eaad failover partition     mcr_part sign-off  +79.1  0        +6.5  --       0   --         closing-run
 repeat fe1eaad top                    mcr_top  sign-off  +19.0  0        +6.5  --       0   --         closing-run
 repeat fe1eaad failover top           mcr_top  sign-off  +54.9  0        +8.3  --       0   --         closing-run
+hold causes, partition                mcr_part final     +63.6  0        +5.8  --       0   8,649      hold-closure
+hold causes, failover partition       mcr_part final     +32.5  0        +5.2  --       0   9,267      hold-closure
+hold causes, partition sign-off       mcr_part sign-off  +58.5  0        +4.0  --       0   --         hold-closure
+hold causes, failover part. sign-off  mcr_part sign-off  +44.7  0        +3.0  --       0   --         hold-closure
+failover top, shift hold padded       mcr_top  final     -21.3  -106     +9.3  --       0   --         hold-closure
+hold causes, top                      mcr_top  final     +22.8  0        +6.8  --       0   80,656     hold-closure
+hold causes, failover top             mcr_top  final     +22.1  0        +8.2  --       0   80,572     hold-closure
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
@@ -76,6 +83,7 @@ hand-off read-back (``handoff``) and the proofs of the surviving mutants
 (``survivor-proofs``).
 
 The release runs of every level, which judged no layout stage either, are
-recorded in ``release-1.0``. The closing run of the current design, on
+recorded in ``release-1.0``. The layouts of release 1.1, with the hold
+buffers taken back to their causes, are recorded in ``hold-closure``. The closing run of the current design, on
 commit dff91bb, is recorded in ``closing-run``, with its repeat on commit
 fe1eaad on a replaced build host (section 4 there).
