@@ -112,11 +112,18 @@ which at the top stacks on the partition's own tables. It stays under the
 8 ps hold uncertainty that the level above adds. The top's ``rst_n`` and
 ``ring_rst_n`` are bounded by a maximum delay that ignores clock latency. A
 timing model cannot hold such a bound, since its check arcs include the
-capture clock's latency, so setup at those two ports is not compared.
+capture clock's latency, so setup at those two ports is not compared. The
+partition's constraints bound the paths between ``clk`` and ``ring_clk``
+the same way. Where such a path is a port's worst, as from ``scan_en`` to
+the ring node in release 1.1, the port's setup is compared over its other
+paths, and the bounded path must meet its own delay.
 
 ``make handoff-check-fails`` renames one pin of the base partition's LEF
 (``copy_ready[5]``) and must see the read-back fail, with exit status 1.
 It then writes the base partition's fast view in a session that loads the
 slow corner beside it, which is how a view must not be written, puts it in
 a copy of the views, and must see that read-back fail too: such a session
-gives the fast view the slow corner's minimum periods.
+gives the fast view the slow corner's minimum periods. Last it cuts the
+bound from ``clk`` to ``ring_clk`` to 400 ps in a copy of the partition's
+constraints, and must see the read-back fail on ``scan_en``'s bounded
+path.

@@ -89,9 +89,9 @@ HANDOFF_SESSION = $(call layout,{script},{log})
 
 HANDOFF_CHECK_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PART_MACRO_LEFS) $(TOP_TABLE_LEF)
 
-# $(call handoff_check_part,VIEWS,TOP_NETLIST,BUILD)
+# $(call handoff_check_part,VIEWS,TOP_NETLIST,BUILD[,SDC])
 handoff_check_part = $(HANDOFF_PYTHON) scripts/handoff_check.py --level part --views $(1) --top-netlist $(2) \
-  --build $(3) --session '$(HANDOFF_SESSION)' --sdc $(PART_SDC) --jobs 4 --lefs $(HANDOFF_CHECK_LEFS) \
+  --build $(3) --session '$(HANDOFF_SESSION)' --sdc $(or $(4),$(PART_SDC)) --jobs 4 --lefs $(HANDOFF_CHECK_LEFS) \
   --slow-libs $(SLOW_CELL_LIBS) $(PART_MACRO_LIBS) $(TOP_TABLE_LIB) \
   --typical-libs $(TYP_CELL_LIBS) $(PART_MACRO_LIBS) --fast-libs $(FAST_CELL_LIBS) $(PART_MACRO_LIBS)
 
@@ -147,3 +147,19 @@ handoff-check-fails-corners:
 	@$(call own_expect_fail,handoff-check-fails (fast_with_slow),$(call handoff_check_part,$(HANDOFF_MIXED)/views,$(HANDOFF)/base/mcr_top/mcr_top.v,$(HANDOFF_MIXED)/check) \
 	  > $(HANDOFF_MIXED)/check.txt)
 	@grep -E '^FAIL' $(HANDOFF_MIXED)/check.txt
+	@$(MAKE) --no-print-directory handoff-check-fails-bounded
+
+# The base partition's constraints with the latency-free bound from clk to
+# ring_clk cut to 400 ps, which scan_en's bounded path then misses, must
+# fail the read-back on that path
+HANDOFF_CUT := $(HANDOFF_CHECK)/cut
+
+.PHONY: handoff-check-fails-bounded
+handoff-check-fails-bounded: THREADS := 1
+handoff-check-fails-bounded:
+	@rm -rf $(HANDOFF_CUT) && mkdir -p $(HANDOFF_CUT)
+	@sed -f tests/cases/handoff/cut_max_delay.sed $(PART_SDC) > $(HANDOFF_CUT)/mcr_part_func.sdc
+	@$(call own_changed,$(PART_SDC),$(HANDOFF_CUT)/mcr_part_func.sdc)
+	@$(call own_expect_fail,handoff-check-fails (cut_max_delay),$(call handoff_check_part,$(HANDOFF)/base/mcr_part,$(HANDOFF)/base/mcr_top/mcr_top.v,$(HANDOFF_CUT)/check,$(HANDOFF_CUT)/mcr_part_func.sdc) \
+	  > $(HANDOFF_CUT)/check.txt)
+	@grep -E '^FAIL .*bounded by a max delay.*late' $(HANDOFF_CUT)/check.txt

@@ -180,7 +180,7 @@ def run_session(template, build, name, environment):
 
 
 def read_session(lines):
-    result = {"fail": [], "figures": {}, "ports": {}, "clock_ports": []}
+    result = {"fail": [], "figures": {}, "ports": {}, "clock_ports": [], "bounded": {}}
     for line in lines:
         words = line.split()
         if words[0] == "FAIL":
@@ -189,6 +189,8 @@ def read_session(lines):
             result["figures"][words[1]] = words[2:]
         elif words[0] == "CLOCKPORT":
             result["clock_ports"].append(words[1])
+        elif words[0] == "BOUNDED":
+            result["bounded"][words[1]] = float(words[2])
         elif words[0] == "PORT":
             name, direction, slack_max, slack_min, arrival_max, arrival_min, estimates = words[1:8]
             result["ports"][name] = {
@@ -421,6 +423,16 @@ def main():
         missing = sorted(set(flat["ports"]) - set(model["ports"]))
         judge(not missing, f"{corner}: {len(flat['ports'])} ports timed flat, {len(missing)} without a model figure"
                            + (f" ({', '.join(missing[:4])})" if missing else ""))
+        # Where a path under a latency-free max delay is a port's worst, the
+        # flat figure is taken over the port's other paths, and the bounded
+        # path must still meet its own delay
+        bounded = flat["bounded"]
+        if bounded:
+            listed = ", ".join(f"{name} {slack:+.2f} ps" for name, slack in sorted(bounded.items())[:4])
+            late = sorted(name for name, slack in bounded.items() if slack < 0)
+            judge(not late, f"{corner} setup: {len(bounded)} ports whose worst path is bounded by a max delay "
+                            f"that ignores clock latency, compared over their other paths ({listed})"
+                            + (f", {len(late)} late ({', '.join(late[:4])})" if late else ""))
         for side, label in (("max", "setup"), ("min", "hold")):
             worst, worst_port, compared, beyond, open_both, one_sided = 0.0, "-", 0, [], 0, []
             for name in sorted(flat["ports"]):

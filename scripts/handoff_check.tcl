@@ -166,6 +166,38 @@ proc path_cells {port side} {
   return $found
 }
 
+# The worst setup slack of a port over the paths that a timing model can
+# hold. A set_max_delay -ignore_clock_latency between clocks bounds a path
+# by its data delay alone, while the model's check arcs carry the capture
+# clock's latency, so where such a path is the port's worst the flat
+# figure is taken over the other paths, and the bounded one is reported.
+proc model_max {port direction} {
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay max -group_path_count 1]
+  }
+  set held ""
+  set bounded ""
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {[$end is_path_delay]} {
+      if {$bounded eq "" || $slack < $bounded} {
+        set bounded $slack
+      }
+    } elseif {$held eq "" || $slack < $held} {
+      set held $slack
+    }
+  }
+  if {$bounded eq "" || ($held ne "" && $held <= $bounded)} {
+    return [list [get_property $port slack_max] -]
+  }
+  if {$held eq ""} {
+    return [list [get_property $port slack_max] $bounded]
+  }
+  list $held $bounded
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -182,6 +214,12 @@ foreach port [get_ports *] {
   }
   set max [get_property $port slack_max]
   set min [get_property $port slack_min]
+  if {$mode eq "flat"} {
+    lassign [model_max $port $direction] max bounded
+    if {$bounded ne "-"} {
+      emit BOUNDED $name $bounded
+    }
+  }
   set arrival_max -
   set arrival_min -
   if {$direction eq "output"} {
