@@ -288,15 +288,36 @@ copy_ready, whose partition arc grew (section 3.3).
      frozen, antenna; not run: bench, coverage, mutants, drc, rebuilt, goals, faults, record
 
 
-5 Not run
+5 Hand-off read-back
+====================
+
+``make handoff`` built the views of both revisions from the new layouts and
+read them back. The base and the failover partition failed at one port::
+
+   FAIL handoff mcr_part: slow setup: 1238 port slacks compared, model minus flat worst
+     +28.15 ps at scan_en, 1 beyond 5 ps, 0 timed on one side only, 1 untimed in both (scan_en)
+
+The flat worst setup path from ``scan_en`` now runs to the ring node's
+registers, under the partition's ``set_max_delay -ignore_clock_latency``
+from ``clk`` to ``ring_clk`` (slack +313.8 ps at the slow corner). A
+timing model's check arcs carry the capture clock's latency, so they cannot
+hold that bound, and the model's figure (+341.9 ps) is that of the next
+path, to the input registers' scan enables. In release 1.0 that path was
+the port's worst. The read-back already left out the top's ports whose
+bound is written on the port. It now compares a port whose worst path is
+so bounded over its other paths, and requires the bounded path to meet its
+own delay. A new bad case cuts the bound to 400 ps and must see the
+read-back fail on that path. All 155 items then passed in both revisions,
+and the three bad cases failed as they must.
+
+6 Not run
 =========
 
 The closing run of the current design from a clean checkout (``make
 signoff`` and ``make handoff``) was not made here, and neither were the
-tops' DRC deck and mutants, the tops' own drop, well and channel checks,
-the release bars (``--release``) and the hand-off read-back. The landing
-checks ran on commit 579141c, 11 steps passed in 937 s. The figures of the
-lead and of the crossings come from the reports of ``make reports-part``
-and ``make rev2-reports-part``. The trials of sections 2.1 to 2.4 were made
-in a separate build folder from release 1.0's placement and are not
-repeated by make.
+tops' DRC deck and mutants, the tops' own drop, well and channel checks and
+the release bars (``--release``). The landing checks ran on commit 579141c,
+11 steps passed in 937 s. The figures of the lead and of the crossings come
+from the reports of ``make reports-part`` and ``make rev2-reports-part``.
+The trials of sections 2.1 to 2.4 were made in a separate build folder from
+release 1.0's placement and are not repeated by make.
