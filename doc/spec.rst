@@ -625,7 +625,7 @@ trial on the base partition, but the longer feed wires loaded the upper
 tree, which brought the registers 40 ps later, spread them over 30 ps and
 raised the hold buffers on flop inputs from 161 to 421. Where a register
 that drives a macro input has an early clock, the lead over it falls below
-25 ps and the input takes hold buffers (54 in the base partition and 108 in
+25 ps and the input takes hold buffers (56 in the base partition and 108 in
 the failover one, from the census of the routed partition). The figures
 rest on the macro's typical-only view and are estimates.
 
