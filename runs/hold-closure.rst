@@ -192,10 +192,11 @@ buffers are needed for the reasons below, with the groups of the census.
 
 The figures of both revisions are given in the table below, release 1.0
 against this run. The partitions' slack comes from their whole sign-off
-runs (SIGNOFF PASS, 29 checks each), the tops' from their sign-off runs
-without the DRC deck and the mutants (section 4), flat timing, power and
-the SLVT share from the own scripts (``make own-signoff``, ``make
-rev2-own-signoff``) on the final netlists and SPEF of every level.
+runs (SIGNOFF PASS, 29 checks each), the base top's from its whole run and
+the failover top's from its run without the DRC deck, the bench and the
+mutants (section 4), flat timing, power and the SLVT share from the own
+scripts (``make own-signoff``, ``make rev2-own-signoff``) on the final
+netlists and SPEF of every level.
 
 ================================== =============== =============== =============== ===============
 Figure                             Base 1.0        Base now        Failover 1.0    Failover now
@@ -288,6 +289,25 @@ copy_ready, whose partition arc grew (section 3.3).
      frozen, antenna; not run: bench, coverage, mutants, drc, rebuilt, goals, faults, record
 
 
+The base top's whole sign-off run was then made (``--record``), with the
+DRC deck, the bench and the mutants. It ended SIGNOFF OPEN with 27 checks
+passed, as in release 1.0, on the same two items. Its DRC deck found no
+violation on 360 of the die's 1,800 windows, and the mutants were caught at
+100% and 95% (control). The own checks of the base top then read a static
+drop of 1.044% on VDD and 0.596% on VSS over the pin straps (1.411% and
+0.922% with the partition's own drop, ``make ir-top``), against 0.735% and
+0.982% in release 1.0, channels of 10.044 um, and every one of the 4,394
+n-wells of the merged GDS tapped. The bump-plan variant of the drop check
+and the checks' bad cases were not run again.
+
+.. code-block:: text
+
+   SIGNOFF OPEN mcr_top (not signed off): 27 passed; open: ir, lvs; not applicable: frozen,
+     antenna, rebuilt, faults, record
+   ir-top PASS: VDD drop 1.044 % against 2.0 %, 1.411 % with the partition's own against 3.0 %
+   ir-top PASS: VSS drop 0.596 % against 2.0 %, 0.922 % with the partition's own against 3.0 %
+   PASS wells mcr_top: 0 of 4394 n-wells hold no tap, 25732 taps
+
 5 Hand-off read-back
 ====================
 
@@ -315,9 +335,10 @@ and the three bad cases failed as they must.
 
 The closing run of the current design from a clean checkout (``make
 signoff`` and ``make handoff``) was not made here, and neither were the
-tops' DRC deck and mutants, the tops' own drop, well and channel checks and
-the release bars (``--release``). The landing checks ran on commit 579141c,
-11 steps passed in 937 s. The figures of the lead and of the crossings come
-from the reports of ``make reports-part`` and ``make rev2-reports-part``.
-The trials of sections 2.1 to 2.4 were made in a separate build folder from
-release 1.0's placement and are not repeated by make.
+failover top's DRC deck, mutants and own drop, well and channel checks, nor
+the release bars (``--release``) of any level. The landing checks ran on
+commit 579141c, 11 steps passed in 937 s. The figures of the lead and of
+the crossings come from the reports of ``make reports-part`` and ``make
+rev2-reports-part``. The trials of sections 2.1 to 2.4 were made in a
+separate build folder from release 1.0's placement and are not repeated by
+make.

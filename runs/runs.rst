@@ -74,6 +74,8 @@ hold causes, failover part. sign-off  mcr_part sign-off  +44.7  0        +3.0  -
 failover top, shift hold padded       mcr_top  final     -21.3  -106     +9.3  --       0   --         hold-closure
 hold causes, top                      mcr_top  final     +22.8  0        +6.8  --       0   80,656     hold-closure
 hold causes, failover top             mcr_top  final     +22.1  0        +8.2  --       0   80,572     hold-closure
+hold causes, top sign-off             mcr_top  sign-off  +25.9  0        +5.8  --       0   --         hold-closure
+hold causes, failover top sign-off    mcr_top  sign-off  +17.0  0        +9.3  --       --  --         hold-closure
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover

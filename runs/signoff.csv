@@ -49,19 +49,19 @@ mcr_top,bench_full_start_ns,1643.65
 mcr_top,bench_idle_end_ns,3863.94
 mcr_top,bench_idle_start_ns,2920.94
 mcr_top,bench_link_copies_per_kcycle,1000
-mcr_top,cell_area_um2,3237.3
+mcr_top,cell_area_um2,2955.38
 mcr_top,core_area_um2,176770
 mcr_top,die_area_um2,177414
 mcr_top,excepted_endpoints,360
 mcr_top,exceptions,14
-mcr_top,hold_slack_ns,0.00647
+mcr_top,hold_slack_ns,0.005793
 mcr_top,max_delays_ns,5.943
 mcr_top,period_ns,0.943
-mcr_top,power_mw,208.181
-mcr_top,setup_slack_ns,0.019043
-mcr_top,synth_cells,9020
+mcr_top,power_mw,207.965
+mcr_top,setup_slack_ns,0.025944
+mcr_top,synth_cells,9012
 mcr_top,timed_endpoints,19672
-mcr_top,wire_length_um,457388
+mcr_top,wire_length_um,456116
 mcr_top-failover,bench_cells_per_kcycle,1000
 mcr_top-failover,bench_cycles,7004
 mcr_top-failover,bench_first_copy_cycles,11
