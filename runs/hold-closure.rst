@@ -297,8 +297,11 @@ violation on 360 of the die's 1,800 windows, and the mutants were caught at
 drop of 1.044% on VDD and 0.596% on VSS over the pin straps (1.411% and
 0.922% with the partition's own drop, ``make ir-top``), against 0.735% and
 0.982% in release 1.0, channels of 10.044 um, and every one of the 4,394
-n-wells of the merged GDS tapped. The bump-plan variant of the drop check
-and the checks' bad cases were not run again.
+n-wells of the merged GDS tapped. At the failover top the same checks, fed
+with the power of its run without the DRC deck, read 0.664% and 0.609%
+(1.314% and 1.172% with the partition's own), channels of 10.044 um and
+every n-well tapped. The bump-plan variant of the drop check and the
+checks' bad cases were not run again.
 
 .. code-block:: text
 
@@ -335,10 +338,9 @@ and the three bad cases failed as they must.
 
 The closing run of the current design from a clean checkout (``make
 signoff`` and ``make handoff``) was not made here, and neither were the
-failover top's DRC deck, mutants and own drop, well and channel checks, nor
-the release bars (``--release``) of any level. The landing checks ran on
-commit 579141c, 11 steps passed in 937 s. The figures of the lead and of
-the crossings come from the reports of ``make reports-part`` and ``make
-rev2-reports-part``. The trials of sections 2.1 to 2.4 were made in a
-separate build folder from release 1.0's placement and are not repeated by
-make.
+failover top's DRC deck and mutants, nor the release bars (``--release``)
+of any level. The landing checks ran on commit 579141c, 11 steps passed in
+937 s. The figures of the lead and of the crossings come from the reports
+of ``make reports-part`` and ``make rev2-reports-part``. The trials of
+sections 2.1 to 2.4 were made in a separate build folder from release 1.0's
+placement and are not repeated by make.
