@@ -32,12 +32,15 @@ clk         0.943 ns (1.06 GHz)  10 ns      enters on the north edge at the
 ring_clk    10 ns (100 MHz)      10 ns      asynchronous to ``clk``
 =========== ==================== ========== =====================================
 
+``ring_clk`` runs at 100 MHz or slower, and at most at half the frequency of
+``clk``. Both clocks must run during every reset, and ``ring_clk`` may stop
+between frames, outside a reset.
+
 The block's insertion delay from the ``clk`` port to its registers must stay
 at most 595 ps at the slow corner, with at most 100 ps of skew, so that it
 balances with the link egress blocks beside it. The measured figures at the
 slow corner are given in the table below. The chip's tree should deliver
-``clk`` to the port with the flat insertion in mind. Both clocks must run
-during every reset.
+``clk`` to the port with the flat insertion in mind.
 
 =================================== ========= ======================================
 Figure (SS, ``clk``)                Value     Run

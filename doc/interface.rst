@@ -48,6 +48,8 @@ Every copy that leaves the block carries the accepted descriptor unchanged.
 
 All ports are listed in the table below. Inputs and outputs on ``clk`` are
 timed against the core clock and those of the ring against ``ring_clk``.
+``ring_clk`` runs at 100 MHz or slower, and at most at half the frequency of
+``clk``.
 
 ==================== ===== ====== ======== ===========================================
 Port                 Dir   Width  Clock    Function
@@ -107,8 +109,9 @@ taken after the block stops granting that feed.
 One descriptor is granted a cycle, by round robin between the two feeds. The
 descriptors of one feed are granted in the order in which they were
 transferred. The order between the feeds is free. A grant needs a free merge
-queue entry, and a ring access to the group table takes the table for one
-cycle, in which no descriptor is granted. The ring access wins when both meet.
+queue entry. A table read or a table write to half 1 takes the table for one
+cycle, in which no descriptor is granted, and a table write to half 0 does
+not. The ring access wins when both meet.
 
 4.3 Throughput and latency
 --------------------------
@@ -117,8 +120,9 @@ The block takes one descriptor a cycle with up to 64 copies each, as long as
 no lossless cell is held and the copy outputs drain. A descriptor transferred
 at edge E0 that meets no contention is written into its links' queues at edge
 E7, seven cycles later. Contention is another feed's descriptor granted first,
-a ring access to the table, or a held cell ahead of it. The specification's
-limit for this time is 9 cycles.
+a ring access that takes the table (section 4.2), or a held cell ahead of it.
+The specification's limit for this time is 9 cycles. On an idle link with
+``copy_ready`` high the copy is transferred at E11.
 
 5 Replication
 =============
@@ -171,7 +175,8 @@ A copy is transferred on link ``n`` at a rising edge of ``clk`` at which
 ``copy_desc`` come from registers. Once ``copy_valid[n]`` is high it stays high,
 with the same descriptor, until the copy is transferred. ``copy_ready[n]`` may
 change in any cycle. A link with queued copies sends one a cycle while
-``copy_ready[n]`` is high.
+``copy_ready[n]`` is high, except that each copy dropped for a double-bit
+error (section 6.3) leaves one cycle empty.
 
 6.2 Order on a link
 -------------------
@@ -220,8 +225,10 @@ Hop   Node
 The owning node performs the access in the core clock domain, then sends the
 frame on with ``done`` at 1, the ``error`` flag, and in ``data`` the read data
 (for a read) or the write data as sent (for a write). A frame that comes back
-with ``done`` at 0 named no node. A read of an address that holds no register
-returns 0, and a write to it does nothing, without an error.
+with ``done`` at 0 named no node. An answer with ``error`` at 1 carries data 0,
+for a write too. A read of an address that holds no register returns 0, and a
+write to it does nothing, without an error. A write to a read-only register
+also does nothing, without an error.
 
 A frame that reaches the block while its ring domain is in reset, or in the
 first three ``ring_clk`` cycles after ``ring_rst_n`` rises, is discarded and
@@ -255,9 +262,10 @@ Address         Name      Access Function
 A table write to half 0 of any group only stages the 32 bits. A table write to
 half 1 of group ``g`` writes the staged half 0 and the new half 1 into group
 ``g`` in one cycle, so a lookup sees the old bitmap or the new one and never
-half of each. A table read of either half of group ``g`` reads both halves,
-corrects them as a lookup does (and counts as a lookup does), and returns the
-half named.
+half of each. The staged half stays until the next write to half 0 or a core
+reset. A table read of either half of group ``g`` reads both halves, corrects
+them as a lookup does (and counts as a lookup does), and returns the half
+named.
 
 The flip registers serve error tests. TBL_FLIP0 and TBL_FLIP1 are applied to
 the data bits after encoding at the next table write to half 1 and then cleared.
@@ -270,8 +278,9 @@ the error. Each reads back as written until it is applied.
 
 Each partition has the registers given in the table below, one set for each of
 its 16 links. Address bits 7:4 select the link within the partition, so link
-``16p + i`` of partition ``p`` is at ``i * 16`` plus the offset. A counter
-write clears it, whatever the data.
+``16p + i`` of partition ``p`` is at ``i * 16`` plus the offset. All are 32
+bits wide and unused bits read as 0. A counter write clears it, whatever the
+data.
 
 ======== ========== ====== ====================================================
 Offset   Name       Access Function
@@ -287,7 +296,9 @@ Offset   Name       Access Function
                            saturating
 0x8      FAILOVER   rw     reserved for the failover revision: down flag in
                            bit 0, backup link in bits 7:4; reads 0 in the base
-                           revision
+                           revision. The backup field reads back as written,
+                           also while the down flag is clear, where it has no
+                           effect. Bits other than 0 and 7:4 read as 0
 0x9      REDIRECTS  rw     reserved for the failover revision: redirected
                            copies, 16 bits, saturating; reads 0 in the base
                            revision
@@ -301,19 +312,22 @@ above 10 is stored as 10. Reads return the stored value.
 In the failover revision a link whose down flag is set reports its backup's
 full bits, and its copies are written into the backup's queue, once where the
 cell named both links. Each such copy counts in the down link's REDIRECTS
-counter, also when the backup was named too. Drops stay counted at the link
-that the cell named. A FAILOVER write that would make a link its own backup,
-name a down link as a backup, or set the down flag of a link that a down link
-uses as its backup is answered with ``error`` at 1 and not applied. A write
-that clears the down flag is never refused. The partition's revision register
-then reads 0x4D50_0002.
+counter, also when the backup was named too. Copies queued for a link before
+its down flag is set stay in its queue and leave on its own output. Drops stay
+counted at the link that the cell named. A FAILOVER write that would make a
+link its own backup, name a down link as a backup, or set the down flag of a
+link that a down link uses as its backup is answered with ``error`` at 1 and
+not applied. A write that clears the down flag is never refused. The
+partition's revision register then reads 0x4D50_0002.
 
 7.4 Access latency
 ------------------
 
 An access takes one ``ring_clk`` cycle at each node that passes it, and about
 six ``ring_clk`` cycles at the owning node for the two handshakes between the
-clocks. Software needs no other wait between accesses.
+clocks. The block's output register adds one more cycle, so a frame that no
+node owns comes back 6 ``ring_clk`` cycles after it is sent. Software needs no
+other wait between accesses.
 
 8 Resets
 ========
@@ -327,7 +341,8 @@ reset, and until it leaves reset, the following holds.
 
 * ``ing0_ready``, ``ing1_ready`` and every ``copy_valid`` bit are low.
 * Skid buffers, the merge queue, every link queue, occupancies, thresholds
-  (back to 10) and all counters are cleared. Cells in flight are lost.
+  (back to 10), the flip registers and all counters are cleared. Cells in
+  flight are lost.
 * The group table keeps its contents.
 * A ring access that arrives at a node while its core domain is in reset is
   answered with ``error`` at 1 and read data 0, and is not performed.

@@ -33,8 +33,9 @@ budgets.
 
 Each feed enters a two-entry skid buffer whose ready comes from a register.
 A round-robin arbiter grants one of the two skid heads a cycle. A grant needs
-a merge credit and a free table, because a ring access to the table takes the
-table for one cycle and wins over a lookup. Each skid head is encoded into a
+a merge credit and a free table, because a table read or a half-1 write from
+the ring takes the table for one cycle and wins over a lookup. A half-0 write
+is only staged and leaves the table free. Each skid head is encoded into a
 (64,57) SEC-DED codeword ahead of the grant, so the grant select and the
 parity trees work side by side, and the granted codeword is registered with
 the table address. This codeword is what the merge, the partitions and the
@@ -156,9 +157,9 @@ E6    enqueue            link slices               write address and enable, occ
 E7    write              queue macros              the queue entry
 ===== ================== ========================= ==============================================
 
-A cell that is held at E4 adds one cycle for each cycle of hold. A ring access
-to the table in the cycle of the grant adds one cycle, and so does a grant to
-the other feed.
+A cell that is held at E4 adds one cycle for each cycle of hold. A table read
+or half-1 write from the ring in the cycle of the grant adds one cycle, and so
+does a grant to the other feed.
 
 3 Status headroom
 =================
@@ -339,10 +340,11 @@ synchronisers pass the reset pin straight through.
 
 A reset of one domain alone clears that domain and leaves the other running. A
 core reset clears the ingress, the merge, every link queue, the thresholds,
-all counters and the staged table half, and keeps the group table. A ring
-reset clears every node's ring side, and cell traffic goes on unchanged. When
-both are low together, both apply, and they may end in either order. The
-visible rules are those of the Sambar-MCR interface, section 8.
+the flip registers, all counters and the staged table half, and keeps the
+group table. A ring reset clears every node's ring side, and cell traffic goes
+on unchanged. When both are low together, both apply, and they may end in
+either order. The visible rules are those of the Sambar-MCR interface,
+section 8.
 
 6.2 Minimum lengths
 -------------------
@@ -380,8 +382,10 @@ held for four periods is sampled cleanly by at least three ``ring_clk``
 edges, whatever its phase, and the ring side then answers the access with the
 error flag. A reset shorter than one ring period could be missed, and the
 access would then wait for good. At the functional clocks the four
-``ring_clk`` cycles, 40 ns or 42 ``clk`` cycles, are the longer limit, and the
-16 ``clk`` cycles bind only where the ring clock runs faster.
+``ring_clk`` cycles, 40 ns or 42 ``clk`` cycles, are the longer limit. The
+16 ``clk`` cycles bind only where ``clk`` runs at between two and four times
+the ring clock's frequency, two being the least ratio that the Sambar-MCR
+interface allows (section 3).
 
 For ``ring_rst_n``, two edges clear every ring register, and four cycles
 leave margin for a metastable first sample. An acknowledgement left high by a
@@ -399,8 +403,11 @@ descriptor that they let in reaches a partition five cycles after that. The ring
 the release through their synchronisers, at most five ``clk`` edges and three
 ``ring_clk`` edges after ``rst_n`` rises. At 100 MHz that is within the first
 four ``ring_clk`` cycles, and an access that reaches a node in that window can
-still be answered with the error flag, and is then not performed. With a
-faster ring clock the window is longer in ``ring_clk`` cycles.
+still be answered with the error flag, and is then not performed. With
+``clk`` slower against the ring clock the window is longer in ``ring_clk``
+cycles, up to five and a half at half the frequency of ``clk``, and stays
+inside the four ``ring_clk`` cycles plus eight ``clk`` cycles that the
+Sambar-MCR interface gives (section 8.1).
 
 7 Scan
 ======
