@@ -76,6 +76,10 @@ hold causes, top                      mcr_top  final     +22.8  0        +6.8  -
 hold causes, failover top             mcr_top  final     +22.1  0        +8.2  --       0   80,572     hold-closure
 hold causes, top sign-off             mcr_top  sign-off  +25.9  0        +5.8  --       0   --         hold-closure
 hold causes, failover top sign-off    mcr_top  sign-off  +17.0  0        +9.3  --       --  --         hold-closure
+release 1.1 partition                 mcr_part sign-off  +58.5  0        +4.0  --       0   --         release-1.1
+release 1.1 failover partition        mcr_part sign-off  +44.7  0        +3.0  --       0   --         release-1.1
+release 1.1 top                       mcr_top  sign-off  +25.9  0        +5.8  --       0   --         release-1.1
+release 1.1 failover top              mcr_top  sign-off  +17.0  0        +9.3  --       0   --         release-1.1
 ===================================== ======== ========= ====== ======== ===== ======== === ========== ===================
 
 Runs that judged no layout stage have records of their own: the failover
@@ -86,6 +90,8 @@ hand-off read-back (``handoff``) and the proofs of the surviving mutants
 
 The release runs of every level, which judged no layout stage either, are
 recorded in ``release-1.0``. The layouts of release 1.1, with the hold
-buffers taken back to their causes, are recorded in ``hold-closure``. The closing run of the current design, on
+buffers taken back to their causes, are recorded in ``hold-closure``, and
+its closing run from a clean checkout of commit b0a82c3 in
+``release-1.1``. The closing run of the current design, on
 commit dff91bb, is recorded in ``closing-run``, with its repeat on commit
 fe1eaad on a replaced build host (section 4 there).

@@ -70,16 +70,16 @@ mcr_top-failover,bench_full_start_ns,1643.65
 mcr_top-failover,bench_idle_end_ns,3863.94
 mcr_top-failover,bench_idle_start_ns,2920.94
 mcr_top-failover,bench_link_copies_per_kcycle,1000
-mcr_top-failover,cell_area_um2,3188.53
+mcr_top-failover,cell_area_um2,2871.59
 mcr_top-failover,core_area_um2,176770
 mcr_top-failover,die_area_um2,177414
 mcr_top-failover,excepted_endpoints,360
 mcr_top-failover,exceptions,14
-mcr_top-failover,hold_slack_ns,0.008279
+mcr_top-failover,hold_slack_ns,0.009327
 mcr_top-failover,max_delays_ns,5.943
 mcr_top-failover,period_ns,0.943
-mcr_top-failover,power_mw,209.687
-mcr_top-failover,setup_slack_ns,0.054863
-mcr_top-failover,synth_cells,9020
+mcr_top-failover,power_mw,208.921
+mcr_top-failover,setup_slack_ns,0.016986
+mcr_top-failover,synth_cells,9012
 mcr_top-failover,timed_endpoints,19672
-mcr_top-failover,wire_length_um,468509
+mcr_top-failover,wire_length_um,462759
