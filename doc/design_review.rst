@@ -169,12 +169,12 @@ software relies on.
      - serious
      - Each partition is loaded with its own run's measured power (cells
        and 16 queue macros). The sign-off command does so, but takes that
-       current in at one node at the partition's centre and reads 3.97% on
-       VDD and 4.48% on VSS at the base top, which stands open as a fault
-       of the command. An own drop check that spreads the current along the
-       partition's M6 straps reads 0.735% on VDD and 0.982% on VSS at the
-       base top over the M9 pin straps, and 0.802% and 1.075% over the bump
-       plan, against 2.0%, with M8 and M9 every 10.8 um.
+       current in at one node at the partition's centre and reads over the
+       top's 2.0%, which stands open as a fault of the command. An own drop
+       check spreads the current along the partition's M6 straps and passes
+       at both tops, over the M9 pin straps and over the bump plan, with M8
+       and M9 every 10.8 um. The figures are given in the Sambar-MCR README
+       (section Targets) and the integration notes (section 9).
      - signoff IR check of mcr_top (open, fault of the command) and the own
        drop check (make ir-top and make ir-top-bumps), passing
    * - DR-15
@@ -183,10 +183,9 @@ software relies on.
        than the 60 ps allowed for it.
      - serious
      - ``clk`` enters on the north edge at the centre line, with a buffered
-       trunk on upper metal. The routed trunk reaches the partition pins in
-       157 ps at SS, the partitions add 211 ps, and the flat timing reads
-       431.8 ps of insertion and 46.9 ps of skew at the base top (441.1 ps
-       and 52.9 ps at the failover top) against 595 ps and 100 ps.
+       trunk on upper metal. The flat timing's insertion and skew of both
+       tops stay within 595 ps and 100 ps, as the targets table of the
+       Sambar-MCR README gives (section Targets).
      - timing of the top's trunk after its clock tree, and the own flat
        timing script
    * - DR-16

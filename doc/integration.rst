@@ -38,24 +38,21 @@ between frames, outside a reset.
 
 The block's insertion delay from the ``clk`` port to its registers must stay
 at most 595 ps at the slow corner, with at most 100 ps of skew, so that it
-balances with the link egress blocks beside it. The measured figures at the
-slow corner are given in the table below. The chip's tree should deliver
-``clk`` to the port with the flat insertion in mind.
+balances with the link egress blocks beside it. The measured flat insertion
+and skew of both revisions are given in the targets table of the Sambar-MCR
+README (section Targets). The chip's tree should deliver ``clk`` to the port
+with the flat insertion in mind. The parts of the tree inside each level are
+given in the table below, at the slow corner, from the closing run of
+release 1.1.
 
-=================================== ========= ======================================
-Figure (SS, ``clk``)                Value     Run
-=================================== ========= ======================================
-insertion, all registers (flat)     431.8 ps  own flat timing on the final netlists
-skew, all registers (flat)          46.9 ps   own flat timing on the final netlists
-insertion, failover revision        441.1 ps  own flat timing on the final netlists
-skew, failover revision             52.9 ps   own flat timing on the final netlists
-trunk, port to partition pins       157.5 ps  top tree stage (``build/mcr_top``,
-                                              mean of the four ``clk`` pins)
-partition, pin to its registers     211.3 ps  partition finish stage (mean over
-                                              6,086 registers, 18 ps spread)
-top registers, insertion and skew   381 ps,   sign-off run of the top
-                                    50 ps     (``build/signoff/mcr_top``)
-=================================== ========= ======================================
+=================================== ================ ================ =============================
+Figure (SS, ``clk``)                Base             Failover         Run
+=================================== ================ ================ =============================
+partition, pin to its registers     212.7 ps mean,   216.8 ps mean,   partition finish stage
+                                    25.9 ps spread   25.4 ps spread
+top registers, mean insertion and   390.3 ps,        383.8 ps,        sign-off run of the top
+skew                                50.0 ps          39.3 ps
+=================================== ================ ================ =============================
 
 The port budgets of section 4 count from the mean arrival at the block's
 registers, so a chip tree that balances the port against the egress blocks'
@@ -232,9 +229,9 @@ The static drop limit of 3% per rail is shared as 2.0% in the top level and
 that figure. The macro powers assumed are 1.2 mW for each of the 64 queue
 macros and 2.5 mW for each of the 4 table macros, 86.8 mW in all, before the
 standard cells. Idle power (clock running, no traffic, ring quiet) is at
-most 15% of full load, and the closing run measured 12.49% in the base
-revision and 14.12% in the failover revision at the slow corner, for the
-whole block (``runs/closing-run.rst``).
+most 15% of full load. The measured share of each revision, for the whole
+block at the slow and typical corners, is given in the targets table of the
+Sambar-MCR README (section Targets).
 
 8 Known limits
 ==============
@@ -272,22 +269,20 @@ pad                            16 um, on the M9 strap nearest its column
 supply                         0.7 V
 ============================== ===============================================
 
-The top's share of the 3% limit is 2.0% on each rail, and the partition's is
-1.0%. The top's figure is judged with each partition's current spread along
-its M6 supply straps, since a partition draws its current through its own
-grid. Its own drop is then added. The figures measured with that plan and
-with the chip's supply ideal on every M9 strap are given in the table below
-for both revisions, from the closing run (``runs/closing-run.rst``, sections
-2 and 4). They rest on the estimated macro powers and on the sign-off
-command's sheet resistances.
+The top's figure against its share of the limit (section 7) is judged with
+each partition's current spread along its M6 supply straps, since a partition
+draws its current through its own grid. Its own drop is then added. The
+figures measured with that plan are given in the table below for both
+revisions, from the closing run of release 1.1. They rest on the estimated
+macro powers and on the sign-off command's sheet resistances. The figures with
+the chip's supply ideal on every M9 strap are given in the Sambar-MCR README
+(sections Targets and Status).
 
 ================ ===== ========== ============== ========== ==============
 Feed             Rail  Base top   With partition Failover   With partition
 ================ ===== ========== ============== ========== ==============
-bumps as assumed VDD   0.802%     1.191%         1.273%     1.754%
-bumps as assumed VSS   1.075%     1.428%         1.210%     1.762%
-ideal M9 straps  VDD   0.735%     1.123%         1.131%     1.613%
-ideal M9 straps  VSS   0.982%     1.334%         1.115%     1.668%
+bumps as assumed VDD   1.104%     1.471%         0.734%     1.384%
+bumps as assumed VSS   0.991%     1.316%         0.996%     1.559%
 ================ ===== ========== ============== ========== ==============
 
 A bump plan with a wider pitch, or with a rail's outer bump column further

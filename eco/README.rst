@@ -127,39 +127,21 @@ and merges its GDS with the failover partition's.
 ===================
 
 The top clocks its registers a fixed partition insertion (218 ps at the slow
-corner) after the partitions' ``clk`` pins. The failover partition has 741
-more registers than the base (6,827 against 6,086), in the remap delay
-registers and in the REDIRECTS counters behind each slice clock gate, and
-its clock tree is deeper. Its registers sit 7 ps later on average and 13 ps
-later at the latest (211.3 and 217.6 ps in the base, 218.6 and 230.8 ps in
-the failover revision), and the copy_ready capture registers (the dequeue
-head places) are among the late ones.
+corner) after the partitions' ``clk`` pins. The failover partition has 6,830
+registers against the base's 6,086, the extra ones in the remap delay
+registers and in the REDIRECTS counters behind each slice clock gate, and its
+clock tree is deeper. Its registers are clocked about 4 ps later on average,
+counted from the partition's ``clk`` pin (Sambar-MCR integration notes,
+section 2), and the copy_ready capture registers (the dequeue head places) are
+among the late ones, so the copy_ready setup arcs of the failover views are
+the smaller and their hold arcs the larger.
 
-The copy_ready hold arcs of the failover views are about 10 ps larger than
-the base's and the setup arcs smaller, as the table below gives (slow
-corner, clock slew 50 ps, data slew 12 ps, worst of rise and fall).
-
-=========================== ========= ========== ========= =========
-Partition views             setup max setup mean hold max  hold mean
-=========================== ========= ========== ========= =========
-base                        212.8 ps  175.2 ps   142.2 ps  122.8 ps
-failover, first layout      188.2 ps  169.8 ps   152.5 ps  133.5 ps
-failover, refusal fix       177.7 ps  163.4 ps   150.2 ps  134.1 ps
-=========================== ========= ========== ========= =========
-
-The first failover top was laid out with its registers clocked 20 ps later
-(a copy port lead of 20 ps), which cost its copy_ready setup paths that
-margin and left setup at +2.3 ps. The lead is removed. Laid out with the
-base's balance against the failover views of the refusal fix, the top had
-setup +35.6 ps (on ``copy_ready[21]``) and hold +8.4 ps, against +20.5 ps
-and +7.1 ps at the base top then, in a narrowed sign-off run
-(``runs/failover-fixes.rst``). In the closing run, on the layouts with the
-gated flag delay line and the strengthened top grid, the failover top has
-setup +54.9 ps and hold +8.3 ps, against +19.0 ps and +6.5 ps at the base
-top (``runs/closing-run.rst``). The deeper slice trees themselves are not
-changed, because the partition's
-clock tree is built by the base's own scripts and settings, which the
-revision keeps.
+Both tops are laid out with the same balance and no copy port lead, since a
+lead of 20 ps at the failover top cost its copy_ready setup paths that margin.
+The failover top's worst setup path runs from ``copy_ready``, and its slack is
+the lower of the two tops' (Sambar-MCR README, section Targets). The deeper
+slice trees themselves are not changed, because the partition's clock tree is
+built by the base's own scripts and settings, which the revision keeps.
 
 7 Base revision unchanged
 =========================
