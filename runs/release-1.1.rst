@@ -136,10 +136,27 @@ mcr_part       -0.57         -0.23         -0.62         -0.27
 mcr_top        -1.67         -0.82         -1.51         -1.00
 ============== ============= ============= ============= =============
 
-4 Not run
+4 Release runs
+==============
+
+After the closing run, ``signoff run --release`` was run on both
+partitions' layouts in the same clone, one whole run at a time, with
+``--out`` under ``build/signoff-release`` so that the recorded runs stayed
+in place. Both passed, with the lines below.
+
+.. code-block:: text
+
+   SIGNOFF PASS mcr_part: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mcr_part-failover: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base partition's run took 03:16 to 03:29 UTC and the failover
+partition's 03:29 to 03:52, each with the same slack and mutant figures as
+its recorded run.
+
+5 Not run
 =========
 
-``signoff run --release`` was not run on these layouts. A release run fails
+``signoff run --release`` was not run on the tops. A release run fails
 every open item, so neither top can pass it while the command's two faults
 stand. The bump-plan variant's bad cases ran only at the base top, as
 ``make signoff`` orders them.
