@@ -143,10 +143,7 @@ software relies on.
        never executed. ``rst_n`` lasts at least 4 ``ring_clk`` cycles. An
        acknowledge that crossed before the reset is answered normally with
        its data, because the read data register has no reset.
-     - bench run test=crossing (core reset in each cycle of a transfer;
-       after each reset TBL_DED must read 0 while group 0 holds a double
-       error, so a request pulse kept through the reset, which the core side
-       takes as a read of address 0, fails the run at ``+ring_ns=2``)
+     - bench run test=crossing (core reset in each cycle of a transfer)
    * - DR-12
      - Link 9 is stalled with two class-3 copies prefetched when a class-0
        copy arrives. The class-3 copies leave first when ready returns.

@@ -1,6 +1,6 @@
 diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
---- a/model/mcr_model.sv	2026-12-26 18:16:09.464637419 +0000
-+++ b/model/mcr_model.sv	2026-12-26 18:16:07.475415032 +0000
+--- a/model/mcr_model.sv	2026-12-24 15:29:03.103871716 +0000
++++ b/model/mcr_model.sv	2026-12-24 15:29:03.106647571 +0000
 @@ -30,7 +30,7 @@
    localparam logic [3:0] O_REDIRECTS = 4'h9;
  
@@ -358,8 +358,8 @@ diff -ruN a/model/mcr_model.sv b/model/mcr_model.sv
      function void check_drops(int link, int cls, int counted);
        int low  = missing[link][cls];
 diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv	2026-12-26 18:16:09.464410394 +0000
-+++ b/tb/mcr_tb.sv	2026-12-26 18:16:07.486353470 +0000
+--- a/tb/mcr_tb.sv	2026-12-24 15:29:03.109995969 +0000
++++ b/tb/mcr_tb.sv	2026-12-24 15:29:03.113400523 +0000
 @@ -120,6 +120,12 @@
      return below(100) < percent;
    endfunction
@@ -430,7 +430,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
      if (table_half1) model.table_write_end(int'(addr[12:1]), data);
    endtask
  
-@@ -1734,6 +1746,554 @@
+@@ -1724,6 +1736,554 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -985,7 +985,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    // Test: random traffic
    // ----------------------------------------------------------------------
  
-@@ -1827,10 +2387,8 @@
+@@ -1817,10 +2377,8 @@
      $finish;
    endtask
  
@@ -998,7 +998,7 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
        "workload":   test_workload();
        "hold":       test_hold();
        "thresholds": test_thresholds();
-@@ -1840,8 +2398,65 @@
+@@ -1830,8 +2388,65 @@
        "crossing":   test_crossing();
        "order":      test_order();
        "random":     test_random();
@@ -1066,8 +1066,8 @@ diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
    end
  
 diff -ruN a/tb/tests b/tb/tests
---- a/tb/tests	2026-12-26 18:16:09.464559213 +0000
-+++ b/tb/tests	2026-12-26 18:16:07.477091837 +0000
+--- a/tb/tests	2026-12-24 15:29:03.116283940 +0000
++++ b/tb/tests	2026-12-24 15:29:03.119674288 +0000
 @@ -1,12 +1,9 @@
  +test=workload +ring_ns=10
 -+test=hold +ring_ns=2

@@ -6,10 +6,11 @@ include tools/sim.mk
 
 CHECK_CASES := tests/cases
 
-.PHONY: checks check-latency check-xprop check-depth check-counters
+.PHONY: checks check-latency check-xprop check-depth check-counters check-reset-access
 .PHONY: checks-fail check-latency-fails check-xprop-fails check-depth-fails check-counters-fails
+.PHONY: check-reset-access-fails
 
-checks: check-latency check-xprop check-depth check-counters checks-fail
+checks: check-latency check-xprop check-depth check-counters check-reset-access checks-fail
 
 check-latency:
 	scripts/check_latency.sh
@@ -25,6 +26,11 @@ check-counters:
 	scripts/check_counters.sh
 	scripts/check_counters.sh -f
 
+# Both revisions: the failover revision changes the ring node
+check-reset-access:
+	scripts/check_reset_access.sh
+	scripts/check_reset_access.sh -f
+
 # ----------------------------------------------------------------------
 # Each check on a bad input, passing only when the check fails
 # ----------------------------------------------------------------------
@@ -34,7 +40,8 @@ expect_fail = status=0; $(2) || status=$$?; \
   if [ $$status -eq 1 ]; then echo "$(1) PASS: the check failed as it must"; \
   else echo "$(1) FAIL: the check gave exit $$status on a bad input, not 1"; exit 1; fi
 
-checks-fail: check-latency-fails check-xprop-fails check-depth-fails check-counters-fails
+checks-fail: check-latency-fails check-xprop-fails check-depth-fails check-counters-fails \
+  check-reset-access-fails
 
 check-latency-fails:
 	@$(call expect_fail,$@ (limit_below_design),scripts/check_latency.sh -l $$(sed -n 's/^limit //p' $(CHECK_CASES)/latency/limit_below_design))
@@ -55,6 +62,10 @@ check-counters-fails:
 	@$(call expect_fail,$@ (link_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/link_wraps.sed)
 	@$(call expect_fail,$@ (table_sec_wraps),scripts/check_counters.sh -c $(CHECK_CASES)/counters/table_sec_wraps.sed)
 	@$(call expect_fail,$@ (link_wraps failover),scripts/check_counters.sh -f -c $(CHECK_CASES)/counters/link_wraps.sed)
+
+check-reset-access-fails:
+	@$(call expect_fail,$@ (request_kept),scripts/check_reset_access.sh -c $(CHECK_CASES)/reset_access/request_kept.sed)
+	@$(call expect_fail,$@ (request_kept failover),scripts/check_reset_access.sh -f -c $(CHECK_CASES)/reset_access/request_kept.sed)
 
 # ----------------------------------------------------------------------
 # Proofs of the mutants that no test can catch

@@ -2,15 +2,19 @@
 # ----------------------------------------------------------------------
 # copy_rtl.sh    Copy of rtl/ with another depth or a fault
 # ----------------------------------------------------------------------
-# Usage: copy_rtl.sh DEST [-d PREFETCH_DEPTH] [-c CASE.sed]
+# Usage: copy_rtl.sh DEST [-f] [-d PREFETCH_DEPTH] [-c CASE.sed]
+# -f makes the failover revision's RTL: the base RTL with eco/failover.patch,
+# applied exactly, before any case.
 set -euo pipefail
 
 dest=$1
 shift
+failover=0
 depth=
 case_file=
-while getopts d:c: option; do
+while getopts fd:c: option; do
   case $option in
+    f) failover=1 ;;
     d) depth=$OPTARG ;;
     c) case_file=$OPTARG ;;
     *) exit 2 ;;
@@ -20,6 +24,13 @@ done
 rm -rf "$dest"
 mkdir -p "$dest"
 cp -r rtl "$dest/"
+
+if [ $failover -eq 1 ]; then
+  patch -p1 -d "$dest" --batch --forward --fuzz=0 --no-backup-if-mismatch \
+    --reject-file=- < eco/failover.patch > "$dest/patch.log" 2>&1 \
+    && ! grep -Eiq 'offset|fuzz|fail|reject' "$dest/patch.log" \
+    || { cat "$dest/patch.log"; echo "copy_rtl: eco/failover.patch does not apply exactly"; exit 2; }
+fi
 
 if [ -n "$depth" ]; then
   sed -i "s/localparam int PREFETCH_DEPTH = [0-9]*;/localparam int PREFETCH_DEPTH = $depth;/" "$dest/rtl/mcr_pkg.sv"
