@@ -143,7 +143,11 @@ software relies on.
        never executed. ``rst_n`` lasts at least 4 ``ring_clk`` cycles. An
        acknowledge that crossed before the reset is answered normally with
        its data, because the read data register has no reset.
-     - bench run test=crossing (core reset in each cycle of a transfer)
+     - bench run test=crossing (core reset in each cycle of a transfer);
+       own check check-reset-access (a core reset of minimum length in each
+       ``clk`` cycle of a register read at the top, TBL_DED read after each
+       reset while group 0 holds a double error, both revisions), which
+       fails on a core side whose request pulse outlives the reset
    * - DR-12
      - Link 9 is stalled with two class-3 copies prefetched when a class-0
        copy arrives. The class-3 copies leave first when ready returns.
